@@ -53,6 +53,7 @@ step generated     generated
 step unit_io       make -C tests/unit/io all BUILD="$PWD/build/unit_io"
 step unit_mbist    make -C tests/unit/mbist all
 step unit_decoder  make -C tests/unit/decoder all
+step unit_latency  make -C tests/unit/latency all
 step signoff       signoff_function
 step flow          make ci-flow
 step four_state    make four-state
