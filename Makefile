@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place timing image check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff check-ports check-final timing image check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -90,12 +90,46 @@ floorplan: synth
 # ---------------------------------------------------------------------------
 
 place: floorplan
-	$(call run_stage,3_1_global_place,$(BUILD)/2_5_pdn.hash flow/setup.tcl flow/place.tcl constraints/func.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	$(call run_stage,3_1_global_place,$(BUILD)/2_5_pdn.hash flow/setup.tcl flow/place.tcl flow/port_registers.tcl flow/port_trace.tcl constraints/func.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/place.tcl,$(BUILD)/3_1_global_place.odb)
 	$(call run_stage,3_1_stitch,$(BUILD)/3_1_global_place.hash flow/setup.tcl flow/stitch.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/stitch.tcl,$(BUILD)/3_1_stitch.odb)
 	$(call run_stage,3_2_detail_place,$(BUILD)/3_1_stitch.hash flow/setup.tcl flow/detail_place.tcl constraints/func.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/detail_place.tcl,$(BUILD)/3_2_detail_place.odb)
+
+# ---------------------------------------------------------------------------
+# Clock trees, routing and finishing
+# ---------------------------------------------------------------------------
+
+FUNC_SDC = constraints/func.sdc constraints/common.sdc
+
+cts: place
+	$(call run_stage,4_1_cts,$(BUILD)/3_2_detail_place.hash flow/setup.tcl flow/corners.tcl flow/cts.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/cts.tcl,$(BUILD)/4_1_cts.odb)
+	$(call run_stage,4_2_cts_repair,$(BUILD)/4_1_cts.hash flow/setup.tcl flow/corners.tcl flow/cts_repair.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/cts_repair.tcl,$(BUILD)/4_2_cts_repair.odb)
+	$(call run_stage,4_3_hold,$(BUILD)/4_2_cts_repair.hash flow/setup.tcl flow/corners.tcl flow/hold.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/hold.tcl,$(BUILD)/4_3_hold.odb)
+
+grt: cts
+	$(call run_stage,5_1_grt,$(BUILD)/4_3_hold.hash flow/setup.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/grt.tcl,$(BUILD)/5_1_grt.odb)
+
+route: grt
+	$(call run_stage,5_2_route,$(BUILD)/5_1_grt.hash flow/setup.tcl flow/drt.tcl,$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/drt.tcl,$(BUILD)/5_2_route.odb)
+
+eco: route
+	$(call run_stage,5_2_extract,$(BUILD)/5_2_route.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_2_route $(OPENROAD) flow/extract.tcl,$(BUILD)/5_2_route.spef)
+	$(call run_stage,5_3_eco_slow,$(BUILD)/5_2_extract.hash flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco_slow.odb)
+	$(call run_stage,5_4_eco_fast,$(BUILD)/5_3_eco_slow.hash flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=fast ECO_FROM=5_3_eco_slow ECO_TO=5_4_eco_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_4_eco_fast.odb)
+
+fill: eco
+	$(call run_stage,6_1_fill,$(BUILD)/5_4_eco_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 # Timing of every mode at the slow corner, after placement
 # A name in the constraints that matches nothing is only a warning of the
@@ -137,9 +171,14 @@ check-chains: place
 	  || { grep -E '^(chain|balance|FAIL|check_chains)' $(LOGS)/check_chains.log; exit 1; }
 	@grep -E '^(chain|balance|check_chains)' $(LOGS)/check_chains.log
 
+check-ports: place
+	$(OPENROAD) scripts/check_port_registers.tcl > $(LOGS)/check_port_registers.log 2>&1 \
+	  || { grep -E '^(worst|utilization|FAIL|check_port)' $(LOGS)/check_port_registers.log; exit 1; }
+	@grep -E '^(worst|utilization|check_port)' $(LOGS)/check_port_registers.log
+
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory timing check early check-floorplan check-chains && \
+	$(MAKE) --no-print-directory timing check early check-floorplan check-chains check-ports && \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # Four-state reset simulation of the synthesized netlist

@@ -166,7 +166,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks rx_cl
 set_false_path -hold -from [get_clocks tck] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk] [shorter_period tck ring_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
-if {$mode in {capture shift}} {
+# In func and BIST mode these paths are held constant by the case analysis,
+# except in the layout flow, which leaves the modes free.
+set modes_free [expr {[info exists ::flow_modes_free] && $::flow_modes_free}]
+if {$mode in {capture shift} || $modes_free} {
   set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] [shorter_period tck clk]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 }

@@ -229,7 +229,17 @@ scan flops          ``flow/scan.tcl``          ``2_4_scan.odb``
 power grid          ``flow/pdn.tcl``           ``2_5_pdn.odb``
 global placement    ``flow/place.tcl``         ``3_1_global_place.odb``
 scan stitching      ``flow/stitch.tcl``        ``3_1_stitch.odb``
-detailed placement  ``flow/detail_place.tcl``    ``3_2_detail_place.odb``
+detailed placement  ``flow/detail_place.tcl``  ``3_2_detail_place.odb``
+clock trees         ``flow/cts.tcl``           ``4_1_cts.odb``
+setup repair        ``flow/cts_repair.tcl``    ``4_2_cts_repair.odb``
+hold repair         ``flow/hold.tcl``          ``4_3_hold.odb``
+global routing      ``flow/grt.tcl``           ``5_1_grt.odb``
+detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
+extraction          ``flow/extract.tcl``       ``5_2_route.spef``
+setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
+hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
+filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
+GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ====================================
 
 The make targets are listed below.

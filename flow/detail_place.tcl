@@ -6,7 +6,6 @@ source [file dirname [info script]]/setup.tcl
 open_stage 3_1_stitch
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set func_sdc $project_dir/constraints/func.sdc
 
 # Repair
 # Long wires, slew, capacitance and the fanout limit of 8 are repaired
@@ -14,7 +13,7 @@ set func_sdc $project_dir/constraints/func.sdc
 # 0.9 ns a stage, so setup is repaired after them by sizing and pin swaps
 # alone. With buffering and cloning allowed, repair_timing had not ended
 # its first pass after 17 minutes on this netlist, while sizing took 44 s.
-read_sdc $func_sdc
+read_flow_sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap"

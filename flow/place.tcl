@@ -6,7 +6,6 @@ source [file dirname [info script]]/setup.tcl
 open_stage 2_5_pdn
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set func_sdc $project_dir/constraints/func.sdc
 
 # Global placement
 # Rebuffering inside timing-driven placement aborts on a clock generated on
@@ -15,8 +14,11 @@ set func_sdc $project_dir/constraints/func.sdc
 # mode is left off: its estimate counts the SRAM obstructions on Metal1 to
 # Metal4 as overflow and loops without gain, so congestion is judged at
 # global routing.
-read_sdc $func_sdc
+read_flow_sdc
 delete_generated_clock [get_clocks tx_clk]
+source $project_dir/flow/port_registers.tcl
+set held [hold_port_registers]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+release_port_registers $held
 global_connect
 save_stage 3_1_global_place

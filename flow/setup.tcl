@@ -41,6 +41,15 @@ proc apply_dont_use {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 }
 
+# Flow constraints
+# The functional constraints with test and BIST mode left free, so that
+# the scan enable is buffered and the shift paths get hold repair.
+proc read_flow_sdc {} {
+  global project_dir
+  set ::flow_modes_free 1
+  read_sdc $project_dir/constraints/func.sdc
+}
+
 # Stage database
 proc open_stage {name} {
   global build_dir

@@ -1,0 +1,69 @@
+# ===========================================================================
+# corners.tcl : timing views for the stages after placement
+# ===========================================================================
+
+# Each repair session loads one corner, as sign-off does. With both loaded,
+# the forwarded tx_clk takes the slow corner's latency at the fast corner
+# too, and hold repair pads the tx_* outputs by several nanoseconds.
+proc read_corner_views {corner} {
+  global platform_dir sram_dir sram_kinds
+  set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  }
+  lassign [dict get $views $corner] cells pads sram
+  read_liberty $platform_dir/lib/$cells.lib
+  read_liberty $platform_dir/lib/$pads.lib
+  foreach kind $sram_kinds {
+    read_liberty $sram_dir/lib/${kind}_$sram.lib
+  }
+}
+
+proc open_routing_stage {name corner} {
+  global build_dir platform_dir project_dir
+  read_corner_views $corner
+  read_db $build_dir/$name.odb
+  apply_dont_use
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set ::clock_tree_built 1
+  read_flow_sdc
+}
+
+proc report_stage_timing {label} {
+  puts [format "TIMING %s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# Hold at the tx_* pads
+# Each byte leaves on the clk edge that raises tx_clk, so its hold at the
+# pins rests on the data path being slower than the forwarded clock's,
+# which has the divider and a rising pad edge. repair_timing does not buffer
+# between a register and a pad, so delay cells go in front of the pad here
+# until the slack at the pin reaches the margin.
+proc pad_output_hold {ports margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach port $ports {
+    set pad  u_pad_[string map {[ _ ] {}} $port]
+    set pin  [get_pins $pad/c2p]
+    for {set added 0} {$added < 8} {incr added} {
+      set path  [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} break
+      set net    [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      set box    [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+      set name   ${pad}_hold[expr {$::pad_hold_count + 1}]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr ::pad_hold_count
+      estimate_parasitics -placement
+    }
+    puts [format "PAD HOLD %s slack %.3f after %d delay cells" $port $slack $added]
+  }
+}
+set ::pad_hold_count 0

@@ -1,0 +1,33 @@
+# ===========================================================================
+# drt.tcl : detailed routing and antenna repair
+# ===========================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_timing_views
+read_db $build_dir/5_1_grt.odb
+apply_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Detailed routing
+# The seed is fixed so that a run repeats at the same thread count.
+file mkdir $build_dir/reports
+set route_args [list -output_drc $build_dir/reports/5_2_route_drc.rpt \
+  -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -or_seed 42 -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair
+# Rerouted long nets can break the rule again, so the check is repeated
+# after every repair.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "ANTENNA round $round: $violations nets"
+  if {$violations == 0} break
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build_dir/reports/5_2_antennas.txt
+
+save_stage 5_2_route
