@@ -28,6 +28,20 @@ proc open_routing_stage {name corner} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set ::clock_tree_built 1
   read_flow_sdc
+  flow_exceptions
+}
+
+# Paths that exist only in test mode, timed by the flow with the modes
+# left free. The scan enable switches only in shift, where rx_valid has
+# 40 ns, and rst_n drives the resets directly only in test mode, where it
+# is bounded to 40 ns as in capture. As functional crossings into clk they
+# fail by 2 to 4 ns, so the flow alone cuts or widens them. The scan-out
+# muxes pass the chains to the tx pins only in shift, where the pins are
+# strobed by clk, while the flow times them against tx_clk.
+proc flow_exceptions {} {
+  set_false_path -from [get_ports rx_valid] -to [get_pins -hierarchical */SCE]
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 40.0
+  set_false_path -through [get_pins scan_chain*_out_mux/A1]
 }
 
 proc report_stage_timing {label} {
@@ -42,25 +56,29 @@ proc report_stage_timing {label} {
 # Each byte leaves on the clk edge that raises tx_clk, so its hold at the
 # pins rests on the data path being slower than the forwarded clock's,
 # which has the divider and a rising pad edge. repair_timing does not buffer
-# between a register and a pad, so delay cells go in front of the pad here
-# until the slack at the pin reaches the margin.
+# ahead of a pad, so delay cells go on the output register's own net, until
+# the slack at the pin reaches the margin. Placed there, they stay out of
+# the boundary-scan and scan-out paths that share the pad.
 proc pad_output_hold {ports margin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach port $ports {
-    set pad  u_pad_[string map {[ _ ] {}} $port]
-    set pin  [get_pins $pad/c2p]
+    set register [get_cells "u_core.u_tx.$port\$*"]
     for {set added 0} {$added < 8} {incr added} {
       set path  [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
       set slack [get_property $path slack]
       if {$slack >= $margin} break
-      set net    [get_nets -of_objects $pin]
-      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-      set box    [[[sta::sta_to_db_pin $driver] getInst] getBBox]
-      set name   ${pad}_hold[expr {$::pad_hold_count + 1}]
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
+      set net   [get_nets -of_objects [get_pins [get_full_name $register]/Q]]
+      set loads {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "SCD"} {
+          lappend loads $pin
+        }
+      }
+      set box  [[sta::sta_to_db_inst $register] getBBox]
+      set name [string map {[ _ ] {}} $port]_hold[incr ::pad_hold_count]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $loads \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
-      incr ::pad_hold_count
       estimate_parasitics -placement
     }
     puts [format "PAD HOLD %s slack %.3f after %d delay cells" $port $slack $added]

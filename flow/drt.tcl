@@ -12,7 +12,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The seed is fixed so that a run repeats at the same thread count.
 file mkdir $build_dir/reports
 set route_args [list -output_drc $build_dir/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -or_seed 42 -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

@@ -59,7 +59,7 @@ if {$repair_setup || $repair_hold} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/$::env(ECO_TO)_drc.rpt \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 42 -verbose 1
+    -or_seed 42 -verbose 1
   check_antennas -report_file $build_dir/reports/$::env(ECO_TO)_antennas.txt
 } else {
   puts "ECO: no violation to repair at the $corner corner, nothing changed"

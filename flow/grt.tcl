@@ -76,6 +76,16 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_stage_timing grt
 
+# Setup repair on the routed estimates
+# Setup reads worse on global-route parasitics than after the tree, so the
+# last misses are repaired here, with the moved cells routed again.
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_timing grt_repaired
+
 # Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

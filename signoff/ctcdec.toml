@@ -2,8 +2,14 @@
 # ctcdec.toml : sign-off configuration of the padded chip
 # ===========================================================================
 
-include = "signoff/ctcdec.limits.toml"
-design  = "design.json"
+include  = "signoff/ctcdec.limits.toml"
+design   = "design.json"
+patience = 4
+
+# The power workload: decoding (workload) or BIST of all ten macros (bist).
+# make signoff runs the first and make power-bist the second.
+[vars]
+load = "workload"
 
 [files]
 synth = "build/flow/ctcdec/1_synth.v"
@@ -66,6 +72,14 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "+test=$load"
 
 # ---------------------------------------------------------------------------
 # Timing
