@@ -1,0 +1,143 @@
+// ===========================================================================
+// gate_models.v : clock gates and pads for the Verilator netlist run
+// ===========================================================================
+
+// The standard cells come from the kit's Liberty through Yosys, which leaves
+// out the integrated clock gates because they are described by a state
+// table. The kit's pad models join input ports to inout pins, which the
+// simulator refuses, so the pads are given here by direction. Supply,
+// corner, filler and bond pads carry no logic.
+
+// ---------------------------------------------------------------------------
+// Clock gates
+// ---------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+    output GCLK;
+    input  GATE;
+    input  CLK;
+    input  SCE;
+
+    reg enable;
+
+    always @* begin
+        if (!CLK) begin
+            enable = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+    output GCLK;
+    input  GATE;
+    input  CLK;
+
+    reg enable;
+
+    always @* begin
+        if (!CLK) begin
+            enable = GATE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+// ---------------------------------------------------------------------------
+// Signal pads
+// ---------------------------------------------------------------------------
+
+module sg13g2_IOPadIn (pad, p2c);
+    input  pad;
+    output p2c;
+
+    assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut4mA (pad, c2p);
+    output pad;
+    input  c2p;
+
+    assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadOut16mA (pad, c2p);
+    output pad;
+    input  c2p;
+
+    assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadOut30mA (pad, c2p);
+    output pad;
+    input  c2p;
+
+    assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadTriOut4mA (pad, c2p, c2p_en);
+    output pad;
+    input  c2p;
+    input  c2p_en;
+
+    assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
+module sg13g2_IOPadTriOut16mA (pad, c2p, c2p_en);
+    output pad;
+    input  c2p;
+    input  c2p_en;
+
+    assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
+module sg13g2_IOPadTriOut30mA (pad, c2p, c2p_en);
+    output pad;
+    input  c2p;
+    input  c2p_en;
+
+    assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
+// ---------------------------------------------------------------------------
+// Pads without logic
+// ---------------------------------------------------------------------------
+
+module sg13g2_IOPadVdd;
+endmodule
+
+module sg13g2_IOPadVss;
+endmodule
+
+module sg13g2_IOPadIOVdd;
+endmodule
+
+module sg13g2_IOPadIOVss;
+endmodule
+
+module sg13g2_Corner;
+endmodule
+
+module sg13g2_Filler200;
+endmodule
+
+module sg13g2_Filler400;
+endmodule
+
+module sg13g2_Filler1000;
+endmodule
+
+module sg13g2_Filler2000;
+endmodule
+
+module sg13g2_Filler4000;
+endmodule
+
+module sg13g2_Filler10000;
+endmodule
+
+module bondpad_70x70 (pad);
+    input pad;
+endmodule
