@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff check-ports check-final timing image check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-final-ports check-current-density density timing image check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -131,6 +131,40 @@ fill: eco
 	$(call run_stage,6_1_fill,$(BUILD)/5_4_eco_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
+gds: fill
+	$(call run_stage,6_2_gds,$(BUILD)/6_1_fill.hash flow/stream.sh flow/gds.tcl flow/finish.py,$(STAGE_SETTINGS),\
+	  flow/stream.sh $(BUILD)/6_final.odb $(BUILD)/6_final.gds,$(BUILD)/6_final.gds)
+
+# Density rules of the kit's deck on the finished GDS
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+density: gds
+	@mkdir -p $(LOGS); rm -rf $(BUILD)/density
+	@python3 $(KIT_DRC) --path=$(BUILD)/6_final.gds --topcell=ctcdec --density_only \
+	  --density_thr=$(NUM_CORES) --run_dir=$(BUILD)/density > $(LOGS)/density.log 2>&1; \
+	status=$$?; \
+	grep -E 'Density %' $(LOGS)/density.log | sed 's/.*: //'; \
+	if [ $$status -ne 0 ] || ! grep -q 'Check Passed' $(LOGS)/density.log; then \
+	  grep -E 'Violated rules' $(LOGS)/density.log; echo "density: FAILED"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off with decoding as the power workload, then power and
+# IR drop with BIST of all ten macros as the workload.
+signoff: gds
+	signoff run signoff/ctcdec.toml --out build/signoff/ctcdec
+
+power-bist: gds
+	signoff run signoff/ctcdec.toml --only power,ir -D load=bist --out build/signoff/power_bist
+
+SIGNOFF_IR ?= build/signoff/ctcdec/ir
+check-current-density: fill
+	python3 scripts/check_current_density.py $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv \
+	  --db $(BUILD)/6_final.odb
+
 # Timing of every mode at the slow corner, after placement
 # A name in the constraints that matches nothing is only a warning of the
 # timer (STA-0349 and the like), so the logs are searched for them.
@@ -170,6 +204,23 @@ check-chains: place
 	$(OPENROAD) scripts/check_chains.tcl > $(LOGS)/check_chains.log 2>&1 \
 	  || { grep -E '^(chain|balance|FAIL|check_chains)' $(LOGS)/check_chains.log; exit 1; }
 	@grep -E '^(chain|balance|check_chains)' $(LOGS)/check_chains.log
+
+# Own checks of the final netlist and database
+scan-shift: fill
+	scripts/scan_shift.sh $(BUILD)/6_final.v
+
+netlist-bist: fill
+	scripts/netlist_bist.sh $(BUILD)/6_final.v
+
+check-hold-buffers: fill
+	STAGE=6_final $(OPENROAD) scripts/check_hold_buffers.tcl > $(LOGS)/check_hold_buffers.log 2>&1 \
+	  || { tail -20 $(LOGS)/check_hold_buffers.log; exit 1; }
+	@grep -E '^(hold|cell area|share|check_hold)' $(LOGS)/check_hold_buffers.log
+
+check-final-ports: fill
+	STAGE=6_final $(OPENROAD) scripts/check_port_registers.tcl > $(LOGS)/check_final_ports.log 2>&1 \
+	  || { grep -E '^(worst|utilization|FAIL|check_port)' $(LOGS)/check_final_ports.log; exit 1; }
+	@grep -E '^(worst|utilization|check_port)' $(LOGS)/check_final_ports.log
 
 check-ports: place
 	$(OPENROAD) scripts/check_port_registers.tcl > $(LOGS)/check_port_registers.log 2>&1 \

@@ -244,22 +244,37 @@ GDS                 ``flow/stream.sh``         ``6_final.gds``
 
 The make targets are listed below.
 
-=================== ============================================================================
-Target              Action
-=================== ============================================================================
-``synth``           synthesis
-``floorplan``       floorplan, pad ring, macros, scan flops and power grid
-``place``           global placement, scan stitching, repair and detailed placement
-``timing``          placed timing of every mode at the slow corner
-``check``           constraint checks of every mode, macro legality, supplies
-``early``           ``signoff run signoff/ctcdec.toml --early`` on the placed database
-``check-floorplan`` the placed design against the floorplan and scan targets
-``check-chains``    every scan chain traced from its scan input to its scan output
-``ci-flow``         ``timing``, ``check``, ``early``, ``check-floorplan``, ``check-chains``
-``image``           layout picture of the placed database, ``runs/ctcdec_placed.png``
-``bench``           ``signoff run`` of the lock, design and testbench checks
-``test``            ``bench`` and ``ci-flow``, as CI runs them
-=================== ============================================================================
+======================== ============================================================================
+Target                   Action
+======================== ============================================================================
+``synth``                synthesis
+``floorplan``            floorplan, pad ring, macros, scan flops and power grid
+``place``                global placement, scan stitching, repair and detailed placement
+``cts``                  clock trees, setup repair at the slow corner, hold repair at the fast corner
+``grt``                  SRAM-edge diodes, global routing, setup and antenna repair
+``route``                detailed routing and antenna repair
+``eco``                  extraction, then setup and hold ECOs on the routed database
+``fill``                 filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+``gds``                  ``6_final.gds`` with seal ring and fill
+``signoff``              ``signoff run signoff/ctcdec.toml``, decoding as the power workload
+``power-bist``           power and IR drop with BIST of all ten macros as the workload
+``timing``               placed timing of every mode at the slow corner
+``check``                constraint checks of every mode, macro legality, supplies
+``early``                ``signoff run signoff/ctcdec.toml --early`` on the placed database
+``check-floorplan``      the placed design against the floorplan and scan targets
+``check-chains``         every scan chain traced from its scan input to its scan output
+``check-ports``          port registers within 400 um of their pads, placed database
+``check-final-ports``    the same on the final database
+``check-hold-buffers``   hold buffers under 8% of the standard-cell area, final database
+``check-current-density`` supply current density under 70% of the DC limit at 1.25 times the load
+``scan-shift``           shift through all eight chains of the final netlist, Icarus Verilog
+``netlist-bist``         BIST of all ten macros and stuck-bit diagnosis on the final netlist
+``ci-flow``              ``timing``, ``check``, ``early``, ``check-floorplan``, ``check-chains``,
+                         ``check-ports``
+``image``                layout picture of the placed database, ``runs/ctcdec_placed.png``
+``bench``                ``signoff run`` of the lock, design and testbench checks
+``test``                 ``bench`` and ``ci-flow``, as CI runs them
+======================== ============================================================================
 
 8. Results
 ==========

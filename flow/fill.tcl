@@ -12,6 +12,19 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# Net names
+# Stitching named the lockup and scan-out nets after their cells, which a
+# netlist cannot hold, so those nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "NETS renamed: $renamed"
+
 save_stage 6_1_fill
 save_stage 6_final
 write_def $build_dir/6_final.def
