@@ -223,3 +223,74 @@ reference.
        to their BIST ports only after functional accesses stop.
      - specification, section 3
      - bench run bist
+
+3. Layout review
+================
+
+The first pass from the placed database to the routed chip was read stage
+by stage, and the findings below were fixed in the flow or in the
+sign-off configuration. None of them called for a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 14 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - L1
+     - With the slow and fast views loaded in one session, the forwarded
+       ``tx_clk`` took the slow corner's latency at the fast corner, and
+       hold repair saw -6.8 ns at every ``tx_*`` pin.
+     - serious
+     - Each repair session loads one corner, as sign-off does.
+     - fixed
+     - sign-off slack, output hold
+   * - L2
+     - A byte leaves on the ``clk`` edge that raises ``tx_clk``, and the
+       falling pad edge of the data is faster than the rising pad edge of
+       the forwarded clock, so hold at the pins was -2.0 ns at the slow
+       corner and -1.2 ns at the fast one. repair_timing does not buffer
+       ahead of a pad.
+     - serious
+     - Delay cells on each output register's own net until hold at the pin
+       reaches 0.1 ns, clear of the boundary-scan paths from ``tck``.
+     - fixed
+     - sign-off slack, output hold
+   * - L3
+     - Under the functional case analysis the scan enable is constant, so
+       repair left 14,292 SCE pins on one inverter and gave shift paths no
+       hold repair.
+     - serious
+     - The flow reads the functional constraints with test and BIST mode
+       free, with three flow-only exceptions for paths that exist only in
+       test mode.
+     - fixed
+     - sign-off electrical, shift hold
+   * - L4
+     - Port registers were placed up to 2,316 um from their pads.
+     - moderate
+     - Port registers are fixed beside their pads during global placement.
+     - fixed
+     - ``make check-ports``
+   * - L5
+     - Stitching named the lockup and scan-out nets after their cells,
+       which no netlist reader accepts.
+     - serious
+     - Stitching names them apart (``_q``, ``_out``), and the fill stage
+       renames any net that still shares a cell's name.
+     - fixed, stitch not yet rerun
+     - ``make scan-shift``
+   * - L6
+     - A lockup latch follows the first stage of the ``rx_clk`` reset
+       synchronizer (``u_rx_reset.u_sync.stage[0]``), where a segment of
+       chain 7 ends.
+     - serious
+     - No segment may end on a synchronizer's first stage. Stitching the
+       global-placement database again puts ``stage[1]`` ahead of the
+       latch.
+     - fixed, route not yet rerun
+     - sign-off crossings

@@ -143,9 +143,11 @@ the last flop when test mode is set and the boundary-scan path otherwise.
 A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) is inserted
 wherever a chain passes to another clock. Its ``GATE_N`` takes the clock net
 of the launching flop, so the bit moves on the falling edge and holds for
-the other clock's rising edge. No chain ends on the first stage of a
-synchronizer (``*sync*.stage[0]``), because that stage must drive nothing
-but its second stage. The stage writes the order of every chain to
+the other clock's rising edge. No chain segment ends on the first stage of
+a synchronizer (``*sync*.stage[0]``), because that stage must drive nothing
+but its second stage, and a lockup latch or the scan-out mux would follow
+it there. The nets of the lockup latches and scan-out muxes take the
+suffixes ``_q`` and ``_out``, apart from their cells' names. The stage writes the order of every chain to
 ``3_1_stitch.chains`` in the build folder.
 
 6. Constraints

@@ -399,6 +399,12 @@ die side                              3,012.5 um
 pads                                  64, 16 a side, 140 um pitch
 ===================================== ===========================
 
+The RTL is frozen at commit c0ea4b9 with this outline: a die of 3,012.5 um by
+3,012.5 um and a core of 2,302.08 um by 2,302.02 um, from (355.20, 355.32)
+to (2,657.28, 2,657.34) um. The layout review of the first routed pass
+called for no RTL change. From now on an RTL change needs a reason from a
+report, a review or a failing test, and is entered in the review tables.
+
 The pads are allocated as follows. The core supply pads are spread over all
 four edges.
 

@@ -10,6 +10,7 @@ apply_dont_use
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 read_flow_sdc
+flow_exceptions
 
 # Clock trees
 # The Liberty fanout limit of 8 holds on the tree too, so leaf clusters
@@ -27,6 +28,7 @@ set_propagated_clock [all_clocks]
 # which is known only now, so the constraints are read again.
 set ::clock_tree_built 1
 read_flow_sdc
+flow_exceptions
 estimate_parasitics -placement
 report_clock_skew
 report_stage_timing cts_tree

@@ -135,27 +135,30 @@ foreach band $bands {
       dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
     }
     set upward 1
+    set segment {}
     foreach index [lsort -integer [dict keys $columns]] {
       set members [lsort -integer -index 2 [dict get $columns $index]]
       if {!$upward} {
         set members [lreverse $members]
       }
-      lappend order {*}$members
+      lappend segment {*}$members
       set upward [expr {!$upward}]
     }
-  }
 
-  # A synchronizer's first stage must not drive the scan output, so the
-  # nearest other flop of the last segment is moved to the end.
-  set end [expr {[llength $order] - 1}]
-  set index $end
-  while {[string match {*sync*.stage\[0\]*} [string map {\\ ""} [[lindex $order $index 0] getName]]]} {
-    incr index -1
-  }
-  if {$index != $end} {
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
+    # A synchronizer's first stage must feed its second stage and nothing
+    # else, so it never ends a segment, where a lockup latch or the scan
+    # output would follow. The nearest other flop is moved to the end.
+    set end [expr {[llength $segment] - 1}]
+    set index $end
+    while {$index > 0 && [string match {*sync*.stage\[0\]*} [string map {\\ ""} [[lindex $segment $index 0] getName]]]} {
+      incr index -1
+    }
+    if {$index != $end} {
+      set moved [lindex $segment $index]
+      set segment [lreplace $segment $index $index]
+      lappend segment $moved
+    }
+    lappend order {*}$segment
   }
   lappend orders $order
 }
@@ -184,7 +187,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set name scan_chain${chain}_lockup$latches
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie   [odb::dbInst_create $block $tie_master ${name}_tie]
-      set q_net [odb::dbNet_create $block $name]
+      set q_net [odb::dbNet_create $block ${name}_q]
       set high  [odb::dbNet_create $block ${name}_high]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
@@ -223,7 +226,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set functional [$c2p getNet]
   set name  scan_chain${chain}_out_mux
   set mux   [odb::dbInst_create $block $mux_master $name]
-  set x_net [odb::dbNet_create $block $name]
+  set x_net [odb::dbNet_create $block ${name}_out]
   $c2p disconnect
   [$mux findITerm A0] connect $functional
   [$mux findITerm A1] connect $previous_net

@@ -102,6 +102,25 @@ reason = "The board load of 10 pF lies beyond the 0.66 pF Liberty limit of the 4
 # ---------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "static"
+from   = ["rst_n", "trst_n", "clk", "rx_clk", "ring_clk", "rx_data", "rx_first", "rx_valid", "ring_din",
+          "ring_load", "u_core.u_ring.shift[47]", "u_core.u_rx.rx_ready", "u_core.u_tx.tx_clk",
+          "u_core.u_tx.tx_data", "u_core.u_tx.tx_first", "u_core.u_tx.tx_valid"]
+to     = ["u_core.u_bsr.cells"]
+reason = "boundary-scan capture of the pins under SAMPLE and EXTEST, which a board test uses with the functional clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_bsr.held", "u_core.u_tap.instruction"]
+to     = ["ring_dout", "rx_ready", "tx_data", "tx_first", "tx_valid"]
+reason = "boundary-scan update register and instruction, which change only in Update-DR and Update-IR and drive the pads only under EXTEST"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "TAP reset, asserted and released only while tck is stopped, as IEEE 1149.1 requires"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
@@ -116,10 +135,11 @@ reason = "in test mode the reset pin bypasses the synchronizers so that the test
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_rx.wr_gray", "u_core.u_rx.hdr_gray", "u_core.u_rx.drops_gray",
+          "u_core.u_rx.wr_bin[5]", "u_core.u_rx.hdr_bin[5]", "u_core.u_rx.drops[15]",
           "u_core.u_decoder.u_sched.rd_gray", "u_core.u_ring.request_toggle",
           "u_core.u_ring.answer_toggle", "u_core.u_ring.core_ready",
           "u_core.u_mbist.u_fb_a.*progress*", "u_core.u_mbist.u_fb_b.*progress*"]
-reason = "Gray-coded frame pointers and drop count, ring handshake toggles, core ready, BIST progress counts"
+reason = "Gray-coded frame pointers and drop count (synthesis merges each top Gray bit with the equal binary bit), ring handshake toggles, core ready, BIST progress counts"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,12 +148,26 @@ reason = "ring command and reply, held until the other side has seen the synchro
 
 [[crossing]]
 scheme = "static"
-from   = ["u_core.u_tap.test_mode", "u_core.u_tap.bist_mode", "u_core.u_tap.program_word"]
+from   = ["u_core.u_tap.bist_mode", "u_core.u_tap.program_word"]
 reason = "TAP update registers outside the chains, written only while the decoder is idle and held for a whole mode; BIST mode is synchronized before use"
 
 [[crossing]]
 scheme = "static"
-from   = ["u_core.u_mbist.*diag*"]
+from   = ["u_core.u_mbist.program_q"]
+to     = ["u_core.u_mbist.u_fb_a.program_local"]
+reason = "BIST program, copied into the rx_clk engine only while BIST mode is off and held for the whole BIST run"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_mbist.u_fb_a.u_port.fail", "u_core.u_mbist.u_fb_a.u_port.fail_address",
+          "u_core.u_mbist.u_fb_a.u_port.fail_bit", "u_core.u_mbist.u_fb_a.u_port.fail_count"]
+to     = ["u_core.u_mbist.fb_diag"]
+reason = "diagnosis of the rx_clk engine, taken into clk only after its synchronized progress count shows the engine has finished"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_mbist.*diag*", "u_core.u_mbist.bist_done", "u_core.u_mbist.pass",
+          "u_core.u_mbist.g_sp[*].u_port.fail*"]
 to     = ["u_core.u_tap.dr"]
 reason = "BIST diagnosis, captured through the TAP only after BIST has finished"
 
@@ -142,7 +176,7 @@ reason = "BIST diagnosis, captured through the TAP only after BIST has finished"
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "sg13g2_sdfrbp_1/SCE" = 0, "sg13g2_sdfrbp_2/SCE" = 0, "scan_chain*_out_mux/S" = 0 }
+hold   = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "scan_chain*_out_mux/S" = 0 }
 ports  = []
 stage  = "layout"
 reason = "scan flops replace the plain flops after synthesis, and their chains are stitched after placement, with a scan-out mux ahead of each tx_data pad"

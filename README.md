@@ -11,9 +11,10 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 
 <img src="runs/ctcdec_placed.png" width="360" alt="placed ctcdec: trie banks along the south edge, beam and history stores on the north edge, frame buffer on the west, language-model macros on the east">
 
-The design is not signed off. It has been carried through scan stitching and
-detailed placement; clock trees, routing, the GDS and the full sign-off run
-are still to come.
+The design is not signed off. The flow now runs from synthesis through clock
+trees, repair at each corner, global routing and detailed routing to filler
+cells and a GDS with seal ring and fill; the whole sign-off run on the
+routed layout is still to come. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -28,14 +29,20 @@ clean clone of commit 4d2f4a3.
 | Frame cost, 32 channels in turn                    | 128 cycles     | 118.8 cycles                   | bench run `workload`          |
 | Frame cost, back-to-back frames of one channel     | 128 cycles     | 125.6 cycles (mean; single frames up to about 152) | bench run `same_channel` |
 | Result latency over frame cost, decoder idle       | 48 cycles      | 43.0 (161.8 - 118.8)           | bench runs `latency`, `workload` |
-| Candidate from trie fetch to sorter                | 10 cycles      | 10 cycles                      | decoder unit harness          |
+| Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, global-route netlist |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, global-route netlist |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
 | Setup and hold in every mode, routed               | met            | not yet measured               | no routed layout              |
 | Static IR drop per rail                            | 1.6%           | not yet measured               | no routed layout              |
 | Current density                                    | under 70% of DC limit | not yet measured        | no routed layout              |
-| Hold buffers                                       | under 8% of cell area | not yet measured        | no clock tree                 |
+| Hold buffers                                       | under 8% of cell area | 0.87% (1,123 cells), plus 38 delay cells at the tx pads (0.03%) | `check_hold_buffers.tcl` on the global-route database |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-ports`, placed database |
+| Setup, slow corner, global route                   | met            | -0.281 ns (TNS -0.85)          | `make grt`, runs/layout_first_pass.rst |
+| Hold after the tree, fast corner                   | met            | +0.050 ns                      | `make cts`, runs/layout_first_pass.rst |
+| Global routing overflow                            | none           | none (Metal2 46% of capacity)  | `make grt`                    |
 | Longest scan chain over shortest                   | within 2%      | 1,754 over 1,753 flops (0.06%), 7 lockup latches | `make check-chains`, run 12 |
 | RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 12      |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | signoff mutants, run 12       |
@@ -46,6 +53,13 @@ plan's estimate of 32,000 cells, so the core is 2,302 um and the die
 3,012.5 um square at 53% starting utilization ("Die and core from the first
 full synthesis" and "Size at the first synthesis" in `runs/`). The placed
 standard cells cover 59.5% of the core with the macros.
+
+## RTL freeze
+
+The RTL is frozen at commit c0ea4b9. The die is 3,012.5 um square and the core
+2,302 um square (355.2 um to 2,657.3 um on both axes), which 53% starting
+utilization gives for the first full synthesis. From now on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
