@@ -11,24 +11,33 @@ the functional mode at the slow corner (1.08 V, 125 C) with 5% OCV and 3%
 setup uncertainty, ideal clocks and placement parasitics. Hold is with
 ideal clocks and no hold repair. Overflow and DRC count stay empty until
 the flow reaches global and detailed routing. Area is the standard cell
-area after placement.
+area after placement. From run 13 on, timing is with propagated clocks at
+the stage named, and hold is at the fast corner where that stage repairs
+it; DRC is the detailed router's count after its first iteration.
 
-=== ================================ ========= ======== ======== ====== ======== === ========== ============================================
-Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow DRC Area (um2) Record
-=== ================================ ========= ======== ======== ====== ======== === ========== ============================================
-1   partial core, plan's floorplan   gpl abort                                                  Timing-driven placement aborts on tx_clk
-2   tx_clk removed during gpl        placement -1.44                                            Timing-driven placement aborts on tx_clk
-3   full core on the plan's 1,988 um synthesis                                                  Die and core from the first full synthesis
-4   die 3,012.5 um, core 2,302 um    placement -15.45                                           Die and core from the first full synthesis
-5   default repair_timing added      stalled                                                    Setup repair after placement
-6   sizing repair, BSR clock bound   placement -1.475   -9.127   -0.664                         Setup repair after placement
-7   first ci-flow end to end         check                                                      Placement buffers without supplies
-8   global_connect after placement   ci-flow   -0.271   -0.840   -0.673              1,883,848  CI checks of the placed design on bad inputs
-9   scan enable from clock gates     ci-flow   -0.018   -0.276   -0.670              1,865,259
-10  CI, clean clone, commit 1043e14  ci-flow   -0.031   -0.047   -0.682              1,847,760  this table; placed utilization 59.5%
-11  scan chains stitched             ci-flow   +0.004   0        -0.688              1,848,384  Scan chains stitched after placement
-12  CI, clean clone, commit 4d2f4a3  ci-flow   +0.004   0.000    -0.688                         chains 1,753 to 1,754 flops
-=== ================================ ========= ======== ======== ====== ======== === ========== ============================================
+=== ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
+Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow DRC     Area (um2) Record
+=== ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
+1   partial core, plan's floorplan   gpl abort                                                      Timing-driven placement aborts on tx_clk
+2   tx_clk removed during gpl        placement -1.44                                                Timing-driven placement aborts on tx_clk
+3   full core on the plan's 1,988 um synthesis                                                      Die and core from the first full synthesis
+4   die 3,012.5 um, core 2,302 um    placement -15.45                                               Die and core from the first full synthesis
+5   default repair_timing added      stalled                                                        Setup repair after placement
+6   sizing repair, BSR clock bound   placement -1.475   -9.127   -0.664                             Setup repair after placement
+7   first ci-flow end to end         check                                                          Placement buffers without supplies
+8   global_connect after placement   ci-flow   -0.271   -0.840   -0.673                  1,883,848  CI checks of the placed design on bad inputs
+9   scan enable from clock gates     ci-flow   -0.018   -0.276   -0.670                  1,865,259
+10  CI, clean clone, commit 1043e14  ci-flow   -0.031   -0.047   -0.682                  1,847,760  this table; placed utilization 59.5%
+11  scan chains stitched             ci-flow   +0.004   0        -0.688                  1,848,384  Scan chains stitched after placement
+12  CI, clean clone, commit 4d2f4a3  ci-flow   +0.004   0.000    -0.688                             chains 1,753 to 1,754 flops
+13  first tree, corners together     cts       -2.739   -398.1   -6.883                             Clock trees and routing, first pass
+14  one corner a session             cts       -0.328   -3.0     -1.995                             Clock trees and routing, first pass
+15  tx pad hold cells, first grt     grt                         -0.006 GRT-0281                    Clock trees and routing, first pass
+16  modes free in the flow           place     -5.066   -55283                                      Clock trees and routing, first pass
+17  flow exceptions, ports held      grt       -0.281   -0.85    -0.033 0        46,538  2,098,629  Clock trees and routing, first pass
+18  CI, clean clone, commit 7229e93  ci-flow                                                        9 steps passed
+19  CI, clean clone, commit 6424205  ci-flow   -0.570   -2.733   -0.683                  1,874,515  9 steps passed; chains re-stitched, 8 lockups
+=== ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
 register before any clock tree, and the worst register path is -2.52 ns.
@@ -69,3 +78,27 @@ with the whole of ``make test`` passing (8 steps, 27 minutes):
    check_chains: PASS
    pass  placed utilization 59.5% at most 70%
    tests: 8 passed, 0 failed
+
+Runs 13 to 17 carry the flow past placement, each on a fix found in the
+run before. Run 15 showed the scan enable unbuffered (GRT-0281, one net of
+14,293 pins), and run 16 timed the test-mode paths that the free modes
+expose. Run 17 is the current pass: global routing with no overflow, and
+detailed routing down from 46,538 violations after its first iteration to
+401 after its sixth; its later iterations are in the run record "Clock
+trees and routing, first pass". Run 18 is ``make test`` from a clean clone
+with an empty HOME, at the commit that added these stages (9 steps passed).
+Run 19 is the same at the commit that fixed stitching at the synchronizers.
+Its placed timing, with ideal clocks and the functional case analysis, is
+0.57 ns worse than run 12's, because the port registers are now held at
+their pads and repair works on the paths of every mode; the tree and its
+repair recover it (run 17). Its timing lines:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.570 tns=-2.733 whs=-0.683
+   TIMING mode=shift wns=3.227 tns=0.000 whs=-0.683
+   balance  1753 to 1754 flops, 0.06% (limit 2%), 8 lockups in all
+   worst west    325.0 um  rx_first (u_core.u_rx.discarding$_DFFE_PN0P_), limit 400.0 um
+   worst north   328.9 um  tdo (u_core.u_tap.tdo_en$_DFF_NN0_), limit 400.0 um
+   check_port_registers: PASS
+   tests: 9 passed, 0 failed

@@ -72,16 +72,25 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's own tests, the unit benches, the sign-off
-tool's lock, design, bench, coverage and mutant checks, and the flow through
-detailed placement with its checks: timing with every constraint matched,
-the design checks (macros legal, every supply pin connected), the sign-off
-tool's early run on the placed database, and the floorplan check, and last
-a four-state reset simulation of the synthesized netlist in Icarus Verilog
-(`make four-state`, record "Four-state reset simulation" in `runs/`). The flow's
-stages are `make synth`, `make floorplan`, `make place`; each saves a
+It runs the reference model's own tests, the unit benches (I/O units,
+memory BIST, decoder, candidate latency), the sign-off tool's lock, design,
+bench, coverage and mutant checks, and the flow through detailed placement
+with its checks: timing with every constraint matched, the design checks
+(macros legal, every supply pin connected), the sign-off tool's early run
+on the placed database, the floorplan check, the chain trace and the
+port-register check, and last a four-state reset simulation of the
+synthesized netlist in Icarus Verilog (`make four-state`). It took 27
+minutes from a clean clone (runs 18 and 19 in `runs/runs.rst`).
+
+The layout continues past the test command with `make cts`, `make grt`,
+`make route`, `make eco`, `make fill` and `make gds`; each stage saves a
 database under `build/flow/ctcdec/` and reruns only when the hash of its
-inputs changes.
+inputs changes. `make signoff` runs the whole sign-off on the result, and
+`make power-bist` repeats power and IR drop with BIST as the workload. The
+project's own checks of the routed chip are `make scan-shift`,
+`make netlist-bist`, `make check-hold-buffers`, `make check-final-ports`,
+`make check-current-density` and `make density`. The physical flow
+document (`doc/flow.rst`) lists every stage and target.
 
 ## Layout of the repository
 
@@ -104,10 +113,18 @@ inputs changes.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- The layout ends at detailed placement: clock trees, hold repair, routing,
-  fill, seal ring, GDS and every check judged on them are still to come.
-- The eight scan chains are stitched and traced structurally, but no scan
-  shift simulation runs through them yet.
+- Detailed routing of the current pass had not converged when this was
+  written (138 violations after its ninth iteration, down from 46,538), so
+  the ECO stages, the final netlist, the GDS and every sign-off check
+  judged on them have not run on a routed layout. The likely cause is
+  standard-cell squares packed to 90% and more by repair and hold buffers
+  (run record "Clock trees and routing, first pass").
+- The committed stitching, which keeps synchronizer first stages off the
+  segment ends, passed CI (run 19) but has not yet been carried through the
+  clock tree and routing.
+- The scan-shift and netlist BIST simulations pass on the global-route
+  netlist, not yet on the routed one. Current density has been checked only
+  on a made-up load, since it needs the sign-off tool's grid currents.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
   up to about 152 cycles.
