@@ -85,3 +85,22 @@ proc pad_output_hold {ports margin} {
   }
 }
 set ::pad_hold_count 0
+
+# Legalization, reports and database at the end of a repair stage
+proc close_repair_stage {label stage} {
+  global build_dir
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_stage_timing $label
+
+  set report $build_dir/reports/$stage.txt
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  save_stage $stage
+}
+
+set tx_ports {tx_valid tx_first tx_data[0] tx_data[1] tx_data[2] tx_data[3]
+  tx_data[4] tx_data[5] tx_data[6] tx_data[7]}

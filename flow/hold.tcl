@@ -10,17 +10,5 @@ report_stage_timing cts_fast
 
 # Repair
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-pad_output_hold {tx_valid tx_first tx_data[0] tx_data[1] tx_data[2] tx_data[3]
-  tx_data[4] tx_data[5] tx_data[6] tx_data[7]} 0.1
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage_timing cts_fast_repaired
-
-set report $build_dir/reports/4_3_hold.txt
-file mkdir [file dirname $report]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
-
-save_stage 4_3_hold
+pad_output_hold $tx_ports 0.1
+close_repair_stage cts_fast_repaired 4_3_hold

@@ -119,8 +119,8 @@ edges and no antenna violation after two repair rounds.
 7. Detailed routing
 ===================
 
-Detailed routing converges slowly. The first iterations left the numbers
-of violations below, most of them Metal2 spacing and shorts.
+Detailed routing converges slowly. Each iteration took 4 to 25 minutes at 8
+threads, and the numbers of violations after each are listed below.
 
 ========= ==========
 Iteration Violations
@@ -128,10 +128,34 @@ Iteration Violations
 0         46,538
 1         13,150
 2         11,895
+3         1,517
+4         642
+5         401
+6         272
+7         192
+8         173
+9         138
+10        103
 ========= ==========
 
+After iteration 0 most were Metal2 spacing (9,799) and shorts (7,437).
+The router's report after iteration 10 holds 97 spacing markers and 6
+shorts, nearly all on Metal2 in the working-beam banks around (1,000 to
+1,100, 1,800 to 1,900) um and at (567, 2,259) um, and nearly all between a
+gated clock net of a beam slot and a signal net.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:_016096_ net:clknet_1_0_0_u_core.u_decoder.u_beam.g_bank\[2\].g_slot\[2\].u_count_gate.gated_clk
+     bbox = (1017.7350, 1804.8400) - (1017.7350, 1805.0150) on Layer Metal2
+
 Binning the standard cells of the global-route database in 40 um squares
-gives 83 squares at or above 90% utilization, against a placed average
-of 59.5%. Repair and hold buffers packed these squares, and pin access
-there is the likely cause. Cell padding in placement, or a lower density
-target, is the next thing to try; neither has been run.
+gives 83 squares at or above 90% utilization, against a placed average of
+60%, and the beam banks are among them. The clock nets there carry the
+tree builder's default non-default rule, which widens their spacing. The
+next pass is to build the tree with ``-apply_ndr none`` below the root and
+to pad the cells in detailed placement; neither has been run. The run was
+stopped in its eleventh iteration when the working session ended, so the
+ECO stages, filler cells, GDS and the sign-off checks of the routed layout
+did not run on this pass.
