@@ -116,6 +116,14 @@ Global routing ended with no overflow on any layer (Metal2 46%, Metal3 43%,
 Metal4 28%, Metal5 19% of the derated capacity), 2,138 diodes at the SRAM
 edges and no antenna violation after two repair rounds.
 
+The sign-off tool's checks that need no routing were run on the
+global-route database, with the lockup and scan-out nets renamed as the
+fill stage does. Placement, macros and grid passed every item, structure
+and equiv passed every item but their pending rows, and crossings passed
+16 of 17 once the boundary-scan, BIST-program and ``trst_n`` crossings were
+listed. The seventeenth is the lockup latch behind
+``u_rx_reset.u_sync.stage[0]`` (finding L6 of the layout review).
+
 7. Detailed routing
 ===================
 
