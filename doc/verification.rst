@@ -321,3 +321,96 @@ mistaken for passes.
 - ``STATUS.idle`` is read only with the frame buffer empty. With frames
   buffered under ``hold``, the interface reference gives 1 and the model
   gives 0.
+- The eleven bench runs took 42.3 s together in the sign-off tool's bench
+  check of the mutant session (``--only bench,coverage,mutants``), over the
+  40 s that the tool asks for, so a new directed run needs an existing one
+  to be shortened first.
+
+8. Mutants
+==========
+
+The sign-off tool's mutant check runs every bench run on 30 mutants drawn
+over all modules and 20 more drawn in control logic. With the default draw
+the runs catch 27 of the 30 and 15 of the 20. The eight survivors are listed
+below, with the reason that no run fails on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Module, line
+     - Change
+     - Reason
+   * - ``topk_sorter``, 207
+     - ``sorted_key[i] != KEY_NONE`` stuck at 1 in the payload data of
+       entry 7
+     - redundant term
+   * - ``beam_writeback``, 847
+     - the release step no longer clears ``released_forced[words]``
+     - redundant write
+   * - ``mbist_mode_ctrl``, 60, ``rx_clk`` copy
+     - ``arm`` raised in idle while BIST mode is clear instead of set
+     - BIST mode would have to fall and rise faster than the TAP allows
+   * - ``mbist_fb_engine``, 92, port A
+     - the program copied in every phase instead of the first
+     - as above
+   * - ``rx_receiver``, 92
+     - ``~bist_hold_rx`` stuck at 1 in ``accept``
+     - the same drop count, one ``rx_clk`` cycle later
+   * - ``ctcdec_core``, 72
+     - scan enable stuck at 0
+     - seen only in register contents in shift mode
+   * - ``frame_sched``, 719
+     - the early take of the next frame removed from ``take_ok``
+     - timing only, in a case that no run reaches
+   * - ``frame_sched``, 884
+     - ``core == CO_EPOCH && last_two`` stuck at 1 in ``finish_now``
+     - timing only, records leave earlier
+
+Two survivors are redundant logic. A sorter candidate whose key is
+``KEY_NONE`` (0x1FFF) is never kept, because no 13-bit list key lies above
+it, so ``kept[i]`` already implies the key test. In the write-back only bit 0
+of ``released_forced`` is ever set, and it is set together with ``words`` = 1,
+so the bit that a release clears is always 0 already. The sign-off tool's
+proof does not finish on the whole chip for these two. Module-level checks
+in Yosys, run on copies of the two modules, settle both. The sorter with the
+key test removed from every payload entry is equivalent to the original
+(``equiv_simple``), and the invariant that keeps the cleared bit at 0 holds by
+induction (``sat -tempinduct``). Each check was also seen to fail on a
+broken copy. These checks ran once on edited copies of the modules outside
+the repository, and are not part of ``make test``.
+
+Two survivors in the memory BIST need BIST mode to fall and rise again
+within about 11 ``rx_clk`` cycles. The ``rx_clk`` copy of the mode control
+takes that long to return to idle after BIST mode falls, and the mutant
+misses its arm pulse only if BIST mode is set again by then. The port A
+engine copies ``program_q``, which changes only at the arm pulse of the
+``clk`` copy. That pulse also follows a fall of BIST mode, which has already
+stopped the port A engine and sent it back to its first phase. Two updates of
+``TEST_CTRL`` are at least six TCK cycles (300 ns) apart, so neither case can
+be reached from the pins while ``rx_clk`` runs.
+
+The receiver survivor accepts a header that is sampled in the first
+``rx_clk`` cycle of BIST and aborts it in the next cycle, where the design
+refuses it. Section 7 lists this case among the open items. The drop is
+counted once either way, one ``rx_clk`` cycle later in the mutant, and BIST
+starts one ``rx_clk`` cycle later because the receiver is busy for that
+cycle. Both differences lie behind synchronizers and cannot be sampled at
+the pins.
+
+The scan enable only opens clock gates in the RTL, and ``tx_data`` is tied
+low in test mode until the chains are stitched. Its effect is therefore on
+chain contents, which only the scan shift simulation of the netlist
+exercises.
+
+The two scheduler survivors change only when things happen. Without the
+early take, a frame that waits while the previous write-back copy starts is
+taken one or two cycles later, and no run has a frame waiting at that moment.
+With ``finish_now`` forced, the write-back copy starts at the first epoch
+instead of the second last and restarts at each insertion until the list
+settles. Simulated in all eleven runs, it gives the same records, and in
+eight runs some of them leave up to 8 ``clk`` cycles earlier, never later.
+The specification bounds frame cost and result latency from above only and
+does not fix the cycle in which a frame is taken, so a run could catch these
+two only against a cycle-exact reference that the specification does not
+give.
