@@ -787,14 +787,17 @@ def run_tap(small, rng):
     run.expect_pins(PIN_RX_READY, functional)
 
     # rst_n in test mode. The ring command waits four edges, because the
-    # reset bypass of test mode has no stated timing.
+    # reset bypass of test mode has no stated timing. The east pins stay
+    # unchecked until test mode is left, because the stitched netlist
+    # drives tx_data from the chains there and the reset clears them
+    # between tx_clk edges.
     run.reset(20)
-    run.loose_window(False)
     run.wait_clk(50)
     run.expect_pins(PIN_RX_READY, functional)
     run.ring(cm.OP_READ_REG, cm.LM_SCALE, delay=4)
     run.tap_dr(2, data_in=0b00, expected=0b01, mask=0b11)
     run.tap_dr(2, data_in=0b00, expected=0b00, mask=0b11)
+    run.loose_window(False)
 
     # decoding is undisturbed after test
     run.load_tables(small.tables, TABLE_SMALL)
