@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-final-ports check-current-density density timing image check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -102,6 +102,8 @@ place: floorplan
 # ---------------------------------------------------------------------------
 
 FUNC_SDC = constraints/func.sdc constraints/common.sdc
+MODE_HOLD_INPUTS = flow/setup.tcl flow/corners.tcl flow/mode_hold.tcl \
+                   constraints/shift.sdc constraints/capture.sdc constraints/common.sdc
 
 cts: place
 	$(call run_stage,4_1_cts,$(BUILD)/3_2_detail_place.hash flow/setup.tcl flow/corners.tcl flow/cts.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
@@ -110,9 +112,21 @@ cts: place
 	  $(OPENROAD) flow/cts_repair.tcl,$(BUILD)/4_2_cts_repair.odb)
 	$(call run_stage,4_3_hold,$(BUILD)/4_2_cts_repair.hash flow/setup.tcl flow/corners.tcl flow/hold.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/hold.tcl,$(BUILD)/4_3_hold.odb)
+	$(call run_stage,4_4_shift_slow,$(BUILD)/4_3_hold.hash $(MODE_HOLD_INPUTS),$(STAGE_SETTINGS),\
+	  HOLD_MODE=shift HOLD_CORNER=slow HOLD_FROM=4_3_hold HOLD_TO=4_4_shift_slow \
+	  $(OPENROAD) flow/mode_hold.tcl,$(BUILD)/4_4_shift_slow.odb)
+	$(call run_stage,4_5_capture_slow,$(BUILD)/4_4_shift_slow.hash $(MODE_HOLD_INPUTS),$(STAGE_SETTINGS),\
+	  HOLD_MODE=capture HOLD_CORNER=slow HOLD_FROM=4_4_shift_slow HOLD_TO=4_5_capture_slow \
+	  $(OPENROAD) flow/mode_hold.tcl,$(BUILD)/4_5_capture_slow.odb)
+	$(call run_stage,4_6_shift_fast,$(BUILD)/4_5_capture_slow.hash $(MODE_HOLD_INPUTS),$(STAGE_SETTINGS),\
+	  HOLD_MODE=shift HOLD_CORNER=fast HOLD_FROM=4_5_capture_slow HOLD_TO=4_6_shift_fast \
+	  $(OPENROAD) flow/mode_hold.tcl,$(BUILD)/4_6_shift_fast.odb)
+	$(call run_stage,4_7_capture_fast,$(BUILD)/4_6_shift_fast.hash $(MODE_HOLD_INPUTS),$(STAGE_SETTINGS),\
+	  HOLD_MODE=capture HOLD_CORNER=fast HOLD_FROM=4_6_shift_fast HOLD_TO=4_7_capture_fast \
+	  $(OPENROAD) flow/mode_hold.tcl,$(BUILD)/4_7_capture_fast.odb)
 
 grt: cts
-	$(call run_stage,5_1_grt,$(BUILD)/4_3_hold.hash flow/setup.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	$(call run_stage,5_1_grt,$(BUILD)/4_7_capture_fast.hash flow/setup.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/grt.tcl,$(BUILD)/5_1_grt.odb)
 
 route: grt
@@ -182,6 +196,11 @@ timing: place
 image: place
 	STAGE=3_2_detail_place IMAGE=$(PROJECT)/runs/ctcdec_placed.png $(OPENROAD) flow/image.tcl \
 	  > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# Layout picture of the finished database
+image-final: fill
+	STAGE=6_final IMAGE=$(PROJECT)/runs/ctcdec_final.png $(OPENROAD) flow/image.tcl \
+	  > $(LOGS)/image_final.log 2>&1 || { tail -20 $(LOGS)/image_final.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -44,27 +44,28 @@ set_load 10.0 [all_outputs]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-
-source /opt/signoff/sdc.tcl
+# Every port is a pad, and the interface budgets are given at the pins, so
+# each delay counts from its clock's edge at the clock pin. Counted from the
+# registers' mean clock arrival instead, the routed chip's rx inputs sat
+# 1.99 ns later than their 4.5 ns budget.
 
 # West: posterior input and ready, on rx_clk
 set rx_inputs [get_ports {rx_first rx_data[*]}]
 if {$mode ne "shift"} {
   lappend rx_inputs [get_ports rx_valid]
 }
-set outside [at_mean_arrival rx_clk]
-set_input_delay  {*}$outside -max $rx_input_max $rx_inputs
-set_input_delay  {*}$outside -min $rx_input_min $rx_inputs
-set_output_delay {*}$outside -max [expr {0.3 * $period(rx_clk)}] [get_ports rx_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports rx_ready]
+set_input_delay  -clock rx_clk -max $rx_input_max $rx_inputs
+set_input_delay  -clock rx_clk -min $rx_input_min $rx_inputs
+set_output_delay -clock rx_clk -max [expr {0.3 * $period(rx_clk)}] [get_ports rx_ready]
+set_output_delay -clock rx_clk -min 0.0 [get_ports rx_ready]
 
 # East: result bytes, on tx_clk at its pin
 # In shift the bytes are scan-out, strobed on every shift clock, so they are
 # timed against clk rather than the halved tx_clk.
 if {$mode eq "shift"} {
-  set outside [at_mean_arrival clk]
+  set outside {-clock clk}
 } else {
-  set outside [list -clock tx_clk]
+  set outside {-clock tx_clk}
 }
 set tx_outputs [get_ports {tx_valid tx_first tx_data[*]}]
 set_output_delay {*}$outside -max $tx_output_max $tx_outputs
@@ -81,18 +82,16 @@ if {$mode ne "shift"} {
 }
 
 # North: configuration ring
-set outside [at_mean_arrival ring_clk]
-set_input_delay  {*}$outside -max [expr {0.3 * $period(ring_clk)}] [get_ports {ring_din ring_load}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {ring_din ring_load}]
-set_output_delay {*}$outside -max [expr {0.3 * $period(ring_clk)}] [get_ports ring_dout]
-set_output_delay {*}$outside -min 0.0 [get_ports ring_dout]
+set_input_delay  -clock ring_clk -max [expr {0.3 * $period(ring_clk)}] [get_ports {ring_din ring_load}]
+set_input_delay  -clock ring_clk -min 0.0 [get_ports {ring_din ring_load}]
+set_output_delay -clock ring_clk -max [expr {0.3 * $period(ring_clk)}] [get_ports ring_dout]
+set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 
 # North: test access port
-set outside [at_mean_arrival tck]
-set_input_delay  {*}$outside -max [expr {0.3 * $period(tck)}] [get_ports {tms tdi}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$outside -max [expr {0.3 * $period(tck)}] [get_ports tdo]
-set_output_delay {*}$outside -min 0.0 [get_ports tdo]
+set_input_delay  -clock tck -max [expr {0.3 * $period(tck)}] [get_ports {tms tdi}]
+set_input_delay  -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max [expr {0.3 * $period(tck)}] [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # Boundary scan
 # The boundary-scan cells observe the clock pins too. A sample of a running
@@ -110,17 +109,15 @@ set_false_path -hold -from [get_ports {clk rx_clk ring_clk}] -to [get_cells {u_c
 # tester changes it only between patterns at the shift rate, so in capture
 # the bound is the 40 ns shift period.
 set reset_bound [expr {$mode eq "capture" ? 40.0 : $period(clk)}]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.3 * $period(clk)}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk -max [expr {0.3 * $period(clk)}] [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_bound
 set_false_path -hold -from [get_ports rst_n]
 
 # trst_n is released only while tck is stopped, as IEEE 1149.1 requires.
 # Its paths are bounded to one tck period and have no hold check.
-set outside [at_mean_arrival tck]
-set_input_delay {*}$outside -max [expr {0.3 * $period(tck)}] [get_ports trst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports trst_n]
+set_input_delay -clock tck -max [expr {0.3 * $period(tck)}] [get_ports trst_n]
+set_input_delay -clock tck -min 0.0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $period(tck)
 set_false_path -hold -from [get_ports trst_n]
 

@@ -278,7 +278,45 @@ Target                   Action
 ``test``                 ``bench`` and ``ci-flow``, as CI runs them
 ======================== ============================================================================
 
-8. Results
+8. Clock trees and routing
+==========================
+
+The clock trees are built after detailed placement. A leaf cluster holds
+at most 8 sinks within 60 um, because the kit's Liberty limits fanout to 8
+on the tree too, and trunk repeaters stand 200 um apart. Leaves and trunks
+use ``sg13g2_buf_4`` and ``sg13g2_buf_8`` and the root ``sg13g2_buf_16``,
+all with default routing rules. Left to choose, the tree builder took
+``sg13g2_buf_16`` for 4,119 buffers (9% of the cell area) and doubled the
+spacing of 653 clock nets, which left the beam banks too packed to route.
+The SRAM clock pins get a tree of their own, which arrives ahead of the
+register tree. The port delays count from the tree's mean latency, so the
+constraints are read again once the tree is built.
+
+Repair runs in two sessions that each load one corner, because with both
+loaded the forwarded ``tx_clk`` takes the slow corner's latency at the
+fast corner. Setup and hold are repaired at the slow corner with a hold
+margin of 50 ps, then hold at the fast corner. ``repair_timing`` does not
+buffer ahead of a pad, so delay cells go on the net of each ``tx`` output
+register until the hold slack at its pin is at least 0.1 ns.
+
+Global routing uses Metal2 to Metal5 for signals and clocks. The capacity
+of Metal2 is reduced by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%,
+because a crowded Metal2 slows detailed routing. The SRAM abstracts carry
+no antenna figures, so a diode (``sg13g2_antennanp``) is placed beside each
+SRAM input and beside each cell input that an SRAM output drives. Setup is
+repaired once more on the global-route parasitics, and antennas are
+repaired with a 30% ratio margin.
+
+Detailed routing runs with a fixed seed, followed by antenna repair and
+routing again until ``check_antennas`` finds nothing. The extracted
+parasitics then feed two ECO stages, setup at the slow corner and hold at
+the fast one, each in its own session. Only the nets whose pins were added
+or moved lose their wires and are routed again. Plain filler cells close
+the rows, since the decap cells break Metal1 spacing. The GDS is streamed
+with the kit's layer map, and the seal ring and a tiled metal and active
+fill are added to it.
+
+9. Results
 ==========
 
 The latest run of ``make ci-flow``, in which every stage from synthesis on

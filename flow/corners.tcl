@@ -31,6 +31,20 @@ proc open_routing_stage {name corner} {
   flow_exceptions
 }
 
+# A test mode's own constraints, for hold repair of the paths that only
+# that mode times: crossings that the tester clocks as one clock in shift,
+# and the scan inputs and outputs at the pins.
+proc open_mode_stage {name corner mode} {
+  global build_dir platform_dir project_dir
+  read_corner_views $corner
+  read_db $build_dir/$name.odb
+  apply_dont_use
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set ::clock_tree_built 1
+  read_sdc $project_dir/constraints/$mode.sdc
+}
+
 # Paths that exist only in test mode, timed by the flow with the modes
 # left free. The scan enable switches only in shift, where rx_valid has
 # 40 ns, and rst_n drives the resets directly only in test mode, where it
@@ -85,6 +99,30 @@ proc pad_output_hold {ports margin} {
   }
 }
 set ::pad_hold_count 0
+
+# Hold at the tx_data pins in test mode
+# There the pins carry the chain outputs through the scan-out muxes, so the
+# delay cells go on each mux's chain input, where no functional path passes.
+proc chain_output_hold {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port  "tx_data\[$chain\]"
+    set input [get_pins scan_chain${chain}_out_mux/A1]
+    for {set added 0} {$added < 8} {incr added} {
+      set path  [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} break
+      set net  [get_nets -of_objects $input]
+      set box  [[sta::sta_to_db_inst [get_cells scan_chain${chain}_out_mux]] getBBox]
+      set name scan_chain${chain}_hold[incr ::pad_hold_count]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $input \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
+    }
+    puts [format "CHAIN HOLD %s slack %.3f after %d delay cells" $port $slack $added]
+  }
+}
 
 # Legalization, reports and database at the end of a repair stage
 proc close_repair_stage {label stage} {

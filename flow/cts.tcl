@@ -33,9 +33,81 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Port budgets count from the built tree
-# The port delays are set against the mean clock arrival at the registers,
-# which is known only now, so the constraints are read again.
+# Clock buffers over the fanout limit
+# The tree builder left the ring_clk root buffer with 32 loads against the
+# limit of 8. Such loads are split by position into groups of at most 8,
+# each behind its own buffer, so that every sink keeps the same depth.
+proc split_clock_fanout {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach driver [get_cells clkbuf_*] {
+    set net   [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $limit} continue
+    set placed {}
+    foreach pin $loads {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      lappend placed [list [$box xMin] [$box yMin] $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+    set size   [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      set pins {}
+      foreach item $group {
+        lassign $item pin_x pin_y pin
+        incr x $pin_x
+        incr y $pin_y
+        lappend pins $pin
+      }
+      set count [llength $group]
+      set name  [get_full_name $driver]_split[incr ::clock_split_count]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    puts "CLOCK FANOUT [get_full_name $driver]: [llength $loads] loads in $groups groups"
+  }
+}
+set ::clock_split_count 0
+split_clock_fanout 8
+
+# Early tck branch for the tdo registers
+# tdo leaves on the falling tck edge and must reach its pin 15 ns before
+# the next rising edge. Behind the tree of the boundary-scan and TAP sinks
+# around the die (2.9 ns), the pad and the 10 pF load, it missed by
+# 0.83 ns, so its two registers take their clock from an inverter on the
+# tck pad's own net, placed beside them.
+proc early_tdo_clock {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set root  [[[$block findInst u_pad_tck] findITerm p2c] getNet]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] tdo_clock_inv]
+  set net [odb::dbNet_create $block tdo_clock]
+  $net setSigType CLOCK
+  [$inverter findITerm A] connect $root
+  [$inverter findITerm Y] connect $net
+  set x 0
+  set y 0
+  set flops {{u_core.u_tap.tdo$_DFF_NN0_} {u_core.u_tap.tdo_en$_DFF_NN0_}}
+  foreach name $flops {
+    set flop  [$block findInst $name]
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    set box [$flop getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  $inverter setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $inverter setPlacementStatus PLACED
+  puts "TDO CLOCK from [$root getName] through tdo_clock_inv"
+}
+early_tdo_clock
+
+# Constraints with the tree built
 set ::clock_tree_built 1
 read_flow_sdc
 flow_exceptions

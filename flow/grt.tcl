@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
-open_routing_stage 4_3_hold slow
+open_routing_stage 4_7_capture_fast slow
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -80,7 +80,7 @@ report_stage_timing grt
 # Setup reads worse on global-route parasitics than after the tree, so the
 # last misses are repaired here, with the moved cells routed again.
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
