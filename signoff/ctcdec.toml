@@ -98,6 +98,10 @@ name   = ["u_pad_ring_dout/pad"]
 reason = "The board load of 10 pF lies beyond the 0.66 pF Liberty limit of the 4 mA output pad, while its tables reach 15 pF."
 
 [[timing.offset]]
+name   = ["u_core.u_rx.rx_ready$_DFF_PN0_"]
+reason = "rx_ready has 6.7 ns from the rx_clk pin edge to its pin, of which its pad takes 4.4 ns into the 10 pF board load; through the 2.2 ns rx_clk tree it missed by 1.87 ns, so its register is clocked from a buffer on the rx_clk pad's net."
+
+[[timing.offset]]
 name   = ["u_core.u_tap.tdo$_DFF_NN0_", "u_core.u_tap.tdo_en$_DFF_NN0_"]
 reason = "tdo leaves on the falling tck edge through a 10 pF pad load, and through the tck tree around the die it missed its 15 ns budget by 0.83 ns, so both tdo registers are clocked from an inverter on the tck pad's net, ahead of the tree."
 
