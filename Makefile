@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -235,6 +235,11 @@ check-hold-buffers: fill
 	STAGE=6_final $(OPENROAD) scripts/check_hold_buffers.tcl > $(LOGS)/check_hold_buffers.log 2>&1 \
 	  || { tail -20 $(LOGS)/check_hold_buffers.log; exit 1; }
 	@grep -E '^(hold|cell area|share|check_hold)' $(LOGS)/check_hold_buffers.log
+
+# Signal wires at or below Metal5; the sign-off routing check also counts
+# the bond pads' TopMetal2 port shapes
+check-top-layer: fill
+	python3 scripts/check_top_layer.py $(BUILD)/6_final.def --top Metal5
 
 check-final-ports: fill
 	STAGE=6_final $(OPENROAD) scripts/check_port_registers.tcl > $(LOGS)/check_final_ports.log 2>&1 \
