@@ -182,8 +182,8 @@ capture    1          free       0
 bist       0          1          free
 ========== ========== ========== ==========
 
-Port budgets count from the mean clock arrival at the registers
-(``at_mean_arrival`` of the sign-off tool) and are listed below. Every
+Every port is a pad, so the port budgets count from the clock's edge at
+its pin, as the interface timing gives them. They are listed below. Every
 output drives 10 pF, and every input has a transition of 0.5 ns.
 
 ======================================= ============== ==================== ===============
@@ -220,9 +220,9 @@ run in OpenROAD, each reading the previous stage's database and saving its
 own. A stage reruns when the hash of its inputs changes. The thread count is
 fixed at 8 so that runs repeat exactly.
 
-=================== ========================== ====================================
+=================== ========================== ==============================================
 Stage               Script                     Database
-=================== ========================== ====================================
+=================== ========================== ==============================================
 synthesis           ``flow/config.mk``         ``1_synth.v``
 floorplan           ``flow/floorplan.tcl``     ``2_1_floorplan.odb``
 pad ring            ``flow/pads.tcl``          ``2_2_pads.odb``
@@ -235,6 +235,8 @@ detailed placement  ``flow/detail_place.tcl``  ``3_2_detail_place.odb``
 clock trees         ``flow/cts.tcl``           ``4_1_cts.odb``
 setup repair        ``flow/cts_repair.tcl``    ``4_2_cts_repair.odb``
 hold repair         ``flow/hold.tcl``          ``4_3_hold.odb``
+test-mode hold      ``flow/mode_hold.tcl``     ``4_4_shift_slow.odb`` to ``4_7_capture_fast.odb``
+rx_ready clock      ``flow/port_clock.tcl``    ``4_8_port_clock.odb``
 global routing      ``flow/grt.tcl``           ``5_1_grt.odb``
 detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
 extraction          ``flow/extract.tcl``       ``5_2_route.spef``
@@ -242,7 +244,7 @@ setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
 hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
-=================== ========================== ====================================
+=================== ========================== ==============================================
 
 The make targets are listed below.
 
@@ -252,7 +254,8 @@ Target                   Action
 ``synth``                synthesis
 ``floorplan``            floorplan, pad ring, macros, scan flops and power grid
 ``place``                global placement, scan stitching, repair and detailed placement
-``cts``                  clock trees, setup repair at the slow corner, hold repair at the fast corner
+``cts``                  clock trees, setup repair at the slow corner, hold repair at the fast corner,
+                         hold repair in shift and capture at both corners, the rx_ready clock branch
 ``grt``                  SRAM-edge diodes, global routing, setup and antenna repair
 ``route``                detailed routing and antenna repair
 ``eco``                  extraction, then setup and hold ECOs on the routed database
@@ -267,6 +270,7 @@ Target                   Action
 ``check-chains``         every scan chain traced from its scan input to its scan output
 ``check-ports``          port registers within 400 um of their pads, placed database
 ``check-final-ports``    the same on the final database
+``check-top-layer``      no signal wire above Metal5 in the final DEF
 ``check-hold-buffers``   hold buffers under 8% of the standard-cell area, final database
 ``check-current-density`` supply current density under 70% of the DC limit at 1.25 times the load
 ``scan-shift``           shift through all eight chains of the final netlist, Icarus Verilog
@@ -274,6 +278,7 @@ Target                   Action
 ``ci-flow``              ``timing``, ``check``, ``early``, ``check-floorplan``, ``check-chains``,
                          ``check-ports``
 ``image``                layout picture of the placed database, ``runs/ctcdec_placed.png``
+``image-final``          layout picture of the final database, ``runs/ctcdec_final.png``
 ``bench``                ``signoff run`` of the lock, design and testbench checks
 ``test``                 ``bench`` and ``ci-flow``, as CI runs them
 ======================== ============================================================================
@@ -292,12 +297,27 @@ The SRAM clock pins get a tree of their own, which arrives ahead of the
 register tree. The port delays count from the tree's mean latency, so the
 constraints are read again once the tree is built.
 
-Repair runs in two sessions that each load one corner, because with both
+The tree builder left the ``ring_clk`` root buffer with 32 loads, so
+clock buffers over the fanout limit of 8 get their loads split behind
+buffers of their own. The two ``tdo`` registers are clocked from an
+inverter on the ``tck`` pad's net, ahead of the tree, and the ``rx_ready``
+register from a buffer on the ``rx_clk`` pad's net, because their pads
+take most of the output budget into the 10 pF board load. Both are listed
+as timing offsets in the sign-off configuration.
+
+Repair runs in sessions that each load one corner, because with both
 loaded the forwarded ``tx_clk`` takes the slow corner's latency at the
-fast corner. Setup and hold are repaired at the slow corner with a hold
-margin of 50 ps, then hold at the fast corner. ``repair_timing`` does not
+fast corner. The design rules are repaired first, with 20% slew and
+capacitance margins for the tighter SRAM limits at the typical and fast
+corners. Setup and hold are then repaired at the slow corner with a hold
+margin of 50 ps, and hold at the fast corner. ``repair_timing`` does not
 buffer ahead of a pad, so delay cells go on the net of each ``tx`` output
-register until the hold slack at its pin is at least 0.1 ns.
+register until the hold slack at its pin is at least 0.1 ns. Hold is then
+repaired under the shift and capture constraints at both corners with a
+margin of 0.1 ns, since the functional constraints with free modes do not
+time the crossings that the tester clocks as one clock in shift, nor the
+scan outputs at the ``tx_data`` pins in capture. For those pins the delay
+cells go on the scan-out mux inputs.
 
 Global routing uses Metal2 to Metal5 for signals and clocks. The capacity
 of Metal2 is reduced by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%,
@@ -310,8 +330,9 @@ repaired with a 30% ratio margin.
 Detailed routing runs with a fixed seed, followed by antenna repair and
 routing again until ``check_antennas`` finds nothing. The extracted
 parasitics then feed two ECO stages, setup at the slow corner and hold at
-the fast one, each in its own session. Only the nets whose pins were added
-or moved lose their wires and are routed again. Plain filler cells close
+the fast one, each in its own session and each after a design-rule
+repair. Only the nets whose pins were added or moved lose their wires and
+are routed again. Plain filler cells close
 the rows, since the decap cells break Metal1 spacing. The GDS is streamed
 with the kit's layer map, and the seal ring and a tiled metal and active
 fill are added to it.

@@ -37,6 +37,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 17  flow exceptions, ports held      grt       -0.281   -0.85    -0.033 0        46,538  2,098,629  Clock trees and routing, first pass
 18  CI, clean clone, commit 7229e93  ci-flow                                                        9 steps passed
 19  CI, clean clone, commit 6424205  ci-flow   -0.570   -2.733   -0.683                  1,874,515  9 steps passed; chains re-stitched, 8 lockups
+20  tree of buf_4/buf_8, no NDR      signoff   -0.557   -146.2   -2.571 0        37,986  2,038,047  First routed chip and its sign-off run
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -102,3 +103,8 @@ repair recover it (run 17). Its timing lines:
    worst north   328.9 um  tdo (u_core.u_tap.tdo_en$_DFF_NN0_), limit 400.0 um
    check_port_registers: PASS
    tests: 9 passed, 0 failed
+
+Run 20 is the first routed chip, at commit bb82763: detailed routing ended
+with no violation, and its slack, hold and area figures above are those of
+the whole sign-off run on its GDS (slow corner setup, worst hold of any
+mode, cell area of the final netlist).

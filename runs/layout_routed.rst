@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. layout_routed.rst : first routed chip and its sign-off run
+.. ===========================================================================
+
+==========================================
+First routed chip and its sign-off run
+==========================================
+
+1. Starting point
+=================
+
+The first pass (run 17, "Clock trees and routing, first pass") reached
+global routing with no overflow, but detailed routing stalled at about a
+hundred Metal2 violations in the packed beam banks. Run 20 changed only
+the clock tree, ran every stage to the GDS at 8 threads, and then ran the
+whole sign-off (``make signoff``). Run 21 carries the fixes that the
+sign-off reports called for. Both runs are on the frozen RTL.
+
+2. Clock tree buffers
+=====================
+
+Left to choose, the tree builder had taken ``sg13g2_buf_16`` for 4,119
+buffers, 0.187 mm2 or 9% of the cell area, and doubled the spacing of 653
+clock nets. Binning the standard cells in 40 um squares showed where the
+area went: the squares at or above 90% utilization rose from one after
+detailed placement to 57 after the tree. Run 20 builds leaves and trunks
+from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, the root from
+``sg13g2_buf_16``, and applies no non-default rule.
+
+The figures of the two passes are listed below.
+
+============================================ ============ ============
+Figure                                       Run 17       Run 20
+============================================ ============ ============
+clock buffers, ``buf_16`` / ``buf_8``        4,119 / 101  1,380 / 2,718
+clock buffer area (mm2)                      0.187        0.127
+40 um squares at 90% or more, after hold     57           38
+setup at global route after repair (ns)      -0.281       -0.134
+Metal2 usage at global route                 46%          44%
+detailed routing, violations after iter. 0   46,538       37,986
+detailed routing, last count                 103 (stopped) 0
+============================================ ============ ============
+
+3. Detailed routing
+===================
+
+Detailed routing converged in its fifth iteration, in 37 minutes. Three
+rounds of antenna repair followed (56 nets, then 3, then none), each with
+a detailed routing pass of 6 minutes. The whole stage took 70 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37986.
+   [INFO DRT-0199]   Number of violations = 9249.
+   [INFO DRT-0199]   Number of violations = 8489.
+   [INFO DRT-0199]   Number of violations = 136.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   ANTENNA round 1: 56 nets
+   ANTENNA round 2: 3 nets
+   ANTENNA round 3: 0 nets
+
+The extracted slow corner read -0.710 ns (TNS -20.9), all at the clock
+gates of the beam slots, whose clock arrives at the top of their own
+subtree. The setup ECO resized 42 cells and rerouted 170 nets, giving
++0.007 ns. The hold ECO at the fast corner added 8 buffers (-0.023 ns to
++0.023 ns). Filling placed 192,316 filler cells, and the GDS step took
+228 s.
+
+4. Sign-off run
+===============
+
+The whole sign-off ran on the run 20 GDS with decoding as the power
+workload. Its verdicts are listed below. Placement, structure, antenna,
+equiv, grid, parasitics, corners, macros and crossings fail only on their
+pending rows, which named misses that no longer occurred and have since
+been removed. The sdc check failed with no pending row.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 32 s
+   FAIL  placement    3 of 4 items passed, 62 s
+   PASS  size         2 of 2 items passed, 76 s
+   FAIL  structure    7 of 8 items passed, 91 s
+   FAIL  antenna      1 of 2 items passed, 157 s
+   PASS  coverage     3 of 3 items passed, 333 s
+   FAIL  equiv        6 of 7 items passed, 362 s
+   FAIL  grid         11 of 12 items passed, 437 s
+   PASS  mutants      2 of 2 items passed, 966 s
+   FAIL  parasitics   3 of 4 items passed, 994 s
+   OPEN  gatesim      21 of 22 items passed, 1170 s
+   OPEN  electrical   1 of 37 items passed, 1252 s
+   OPEN  slack        63 of 78 items passed, 1358 s
+   FAIL  corners      18 of 19 items passed, 1432 s
+   PASS  constrained  33 of 33 items passed, 1433 s
+   PASS  exceptions   3 of 3 items passed, 1434 s
+   OPEN  clocks       52 of 56 items passed, 1434 s
+   FAIL  sdc          33 of 41 items passed, 1437 s
+   FAIL  macros       19 of 20 items passed, 1459 s
+   FAIL  crossings    17 of 18 items passed, 1466 s
+   OPEN  power        5 of 6 items passed, 1518 s
+   OPEN  ir           0 of 1 items passed, 1518 s
+   OPEN  routing      5 of 6 items passed, 1647 s
+   OPEN  rtl          4 of 6 items passed, 1772 s
+
+5. Findings and fixes
+=====================
+
+Port budgets at the pins
+  The SDC counted every port delay from the registers' mean clock
+  arrival, while the specification gives the interface budgets at the
+  pads, and the sign-off tool times pad ports against the clock pin. The
+  ``rx`` inputs sat 1.99 ns late and ``rx_ready``'s output budget was
+  short by the same amount. Run 21 counts every port delay from the clock
+  pin's edge.
+
+Outputs through slow pads
+  With budgets at the pins, ``rx_ready`` missed by 1.87 ns after the tree
+  (pad 4.4 ns of its 6.7 ns into 10 pF, rx_clk tree 2.2 ns) and ``tdo``
+  by 0.83 ns (tck tree 2.9 ns around the die). In run 21 their registers
+  take the clock from a buffer or inverter on the clock pad's own net,
+  placed beside them, and are listed as timing offsets.
+
+Hold in the test modes
+  The flow repaired hold under the functional constraints only. In shift
+  the tester runs ``clk``, ``rx_clk`` and ``ring_clk`` as one clock, so
+  the ring request synchronizer missed hold by 1.17 ns at the slow corner
+  (95 endpoints). In capture the scan-out muxes pass the chains to the
+  ``tx_data`` pins, and hold there missed by 2.57 ns. Run 21 repairs hold
+  under the shift and capture constraints at both corners, with delay
+  cells on the scan-out mux inputs for the pins.
+
+Design rules
+  36 of 37 electrical items failed. Setup repair had removed buffers and
+  left nets of up to 25 loads, long wires gave slews over the SRAM input
+  limits (1.37 ns at the frame buffer against 0.60 ns), and the tree
+  builder left the ring_clk root buffer with 32 loads. Run 21 repairs the
+  design rules before setup repair after the tree and in both ECOs, with
+  margins for the tighter SRAM limits at the typical and fast corners, no
+  longer removes buffers in later repair, and splits clock buffers over
+  the fanout limit.
+
+Gate simulation of the tap run
+  The tap run failed on the final netlist after ``rst_n`` in test mode:
+  the east-pin monitor was strict again while ``tx_data`` still carried
+  the chain outputs, which the reset cleared between ``tx_clk`` edges. The
+  scenario now leaves the pins unchecked until test mode ends. The RTL
+  bench passes all 17 items with it; gate simulation has not run again.
+
+Open after run 20
+  The tdo pad's load (10.35 pF with its wire) lies beyond its delay
+  tables' 10 pF. The power run cannot start, because the decoding
+  workload runs ``ring_clk`` at 8.2 ns against the 50 ns that func signs
+  off, and at 50 ns the workload does not end within its 6 ms watchdog
+  (138 of 320 records), so IR drop is not known either. Four clock pins
+  in the east port registers reach 277 ps of slew at the typical corner
+  (limit 150 ps). The rtl check finds 1,094 of 14,582 registers whose next
+  state it could not match to the RTL, with 212 RTL registers and 31
+  netlist registers left without a partner; equiv, synthesized against
+  final netlist, passes. The routing check counts the 34 signal ports,
+  which are the bond pads' TopMetal2 openings, as wires above Metal5; the
+  own check ``make check-top-layer`` finds no signal wire above Metal5.
+
+6. Own checks of the routed chip
+================================
+
+The project's own checks ran on the run 20 database and netlist, as
+listed below.
+
+====================== ====================================================
+Check                  Result
+====================== ====================================================
+scan shift             8 chains of 1,753 and 1,754 flops, 14,029 scan flops,
+                       pass
+netlist BIST           done by cycle 21,453 on the TAP, all ten macros pass,
+                       stuck bit read back at macro 6, 0x26B, bit 13
+hold buffers           1,137 cells, 0.91% of the cell area (limit 8%)
+port registers         worst 328.9 um (limit 400), utilization 63.1%
+signal wires           none above Metal5 (2,152,256 segments)
+====================== ====================================================

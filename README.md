@@ -9,20 +9,24 @@ sends the words that all live prefixes share out of the east pads. Ten SRAM
 macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 64-pad ring.
 
-<img src="runs/ctcdec_placed.png" width="360" alt="placed ctcdec: trie banks along the south edge, beam and history stores on the north edge, frame buffer on the west, language-model macros on the east">
+<img src="runs/ctcdec_final.png" width="360" alt="routed ctcdec: trie banks along the south edge, beam and history stores on the north edge, frame buffer on the west, language-model macros on the east, signal wiring over the core">
 
-The design is not signed off. The flow now runs from synthesis through clock
-trees, repair at each corner, global routing and detailed routing to filler
-cells and a GDS with seal ring and fill; the whole sign-off run on the
-routed layout is still to come. The RTL is frozen (see below).
+The design is not signed off. Run 20 carried it from synthesis through
+clock trees, repair, global and detailed routing, ECOs, filler cells and a
+GDS with seal ring and fill, and then through the whole sign-off run
+(`make signoff`). Detailed routing ended with no violation. The sign-off
+run found misses in port constraints, test-mode hold, design rules, power
+and the RTL comparison, which `signoff/pending` lists with their figures;
+the fixes are committed, and the run that carries them through routing
+is recorded in `runs/layout_routed.rst`. The RTL is frozen (see below).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
-from the sign-off tool's function checks, and flow figures from the flow, in
-run 12 of the run table in `runs/runs.rst`: `make test` as CI runs it, from a
-clean clone of commit 4d2f4a3.
+from the sign-off tool's function checks in run 12 of the run table in
+`runs/runs.rst`, and layout figures from run 20, the first routed chip
+(`runs/layout_routed.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -32,17 +36,17 @@ clean clone of commit 4d2f4a3.
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, global-route netlist |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, global-route netlist |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 20 final netlist |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, run 20 final netlist |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup and hold in every mode, routed               | met            | not yet measured               | no routed layout              |
-| Static IR drop per rail                            | 1.6%           | not yet measured               | no routed layout              |
-| Current density                                    | under 70% of DC limit | not yet measured        | no routed layout              |
-| Hold buffers                                       | under 8% of cell area | 0.87% (1,123 cells), plus 38 delay cells at the tx pads (0.03%) | `check_hold_buffers.tcl` on the global-route database |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-ports`, placed database |
-| Setup, slow corner, global route                   | met            | -0.281 ns (TNS -0.85)          | `make grt`, runs/layout_first_pass.rst |
-| Hold after the tree, fast corner                   | met            | +0.050 ns                      | `make cts`, runs/layout_first_pass.rst |
-| Global routing overflow                            | none           | none (Metal2 46% of capacity)  | `make grt`                    |
+| Setup, every mode, routed, slow corner             | met            | -0.557 ns (789 endpoints, sorter clock gates) | `make signoff`, run 20 |
+| Hold, every mode, routed                           | met            | func -0.230 ns, shift -1.174 ns, capture tx pins -2.571 ns | `make signoff`, run 20 |
+| Static IR drop per rail                            | 1.6%           | not measured: the power run did not start | `make signoff`, run 20 |
+| Current density                                    | under 70% of DC limit | not measured: needs the power run | run 20              |
+| Hold buffers                                       | under 8% of cell area | 0.91% (1,137 cells)     | `make check-hold-buffers`, run 20 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-final-ports`, run 20 |
+| Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 20 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,152,256 segments) | `make check-top-layer`, run 20 |
 | Longest scan chain over shortest                   | within 2%      | 1,754 over 1,753 flops (0.06%), 7 lockup latches | `make check-chains`, run 12 |
 | RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 12      |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | signoff mutants, run 12       |
@@ -88,7 +92,7 @@ database under `build/flow/ctcdec/` and reruns only when the hash of its
 inputs changes. `make signoff` runs the whole sign-off on the result, and
 `make power-bist` repeats power and IR drop with BIST as the workload. The
 project's own checks of the routed chip are `make scan-shift`,
-`make netlist-bist`, `make check-hold-buffers`, `make check-final-ports`,
+`make netlist-bist`, `make check-hold-buffers`, `make check-final-ports`, `make check-top-layer`,
 `make check-current-density` and `make density`. The physical flow
 document (`doc/flow.rst`) lists every stage and target.
 
@@ -113,18 +117,19 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Detailed routing of the current pass had not converged when this was
-  written (138 violations after its ninth iteration, down from 46,538), so
-  the ECO stages, the final netlist, the GDS and every sign-off check
-  judged on them have not run on a routed layout. The likely cause is
-  standard-cell squares packed to 90% and more by repair and hold buffers
-  (run record "Clock trees and routing, first pass").
-- The committed stitching, which keeps synchronizer first stages off the
-  segment ends, passed CI (run 19) but has not yet been carried through the
-  clock tree and routing.
-- The scan-shift and netlist BIST simulations pass on the global-route
-  netlist, not yet on the routed one. Current density has been checked only
-  on a made-up load, since it needs the sign-off tool's grid currents.
+- Run 20's sign-off misses (port delays counted from the mean clock
+  arrival instead of the pin edge, hold in shift and capture, design
+  rules, the tap gate simulation) have fixes committed that no routed run
+  has been judged on yet.
+- The power run cannot start: the decoding workload runs `ring_clk` at
+  8.2 ns, faster than the 50 ns that func signs off, and at 50 ns it does
+  not end within its watchdog. IR drop and current density wait on it.
+- The tdo pad's load, 10 pF and its wire, lies beyond its delay tables.
+- The rtl check leaves 1,094 registers unmatched to the RTL, while equiv of
+  the synthesized and the final netlist passes; the cause is not known.
+- The sign-off routing check counts the bond pads' TopMetal2 port shapes
+  as wires above Metal5 (a `tool:` row). `make check-top-layer` stands in
+  and finds no signal wire above Metal5.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
   up to about 152 cycles.
@@ -133,3 +138,5 @@ The main open items are these:
 - The decoder RTL does not elaborate in Icarus Verilog (arrays of packed
   structures and loop-indexed selects), so the four-state reset simulation
   runs on the synthesized netlist.
+- The bench's eleven runs take 42 s together, over the 40 s that the
+  sign-off tool asks for.
