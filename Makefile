@@ -124,11 +124,9 @@ cts: place
 	$(call run_stage,4_7_capture_fast,$(BUILD)/4_6_shift_fast.hash $(MODE_HOLD_INPUTS),$(STAGE_SETTINGS),\
 	  HOLD_MODE=capture HOLD_CORNER=fast HOLD_FROM=4_6_shift_fast HOLD_TO=4_7_capture_fast \
 	  $(OPENROAD) flow/mode_hold.tcl,$(BUILD)/4_7_capture_fast.odb)
-	$(call run_stage,4_8_port_clock,$(BUILD)/4_7_capture_fast.hash flow/setup.tcl flow/corners.tcl flow/port_clock.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
-	  $(OPENROAD) flow/port_clock.tcl,$(BUILD)/4_8_port_clock.odb)
 
 grt: cts
-	$(call run_stage,5_1_grt,$(BUILD)/4_8_port_clock.hash flow/setup.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	$(call run_stage,5_1_grt,$(BUILD)/4_7_capture_fast.hash flow/setup.tcl flow/corners.tcl flow/grt.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/grt.tcl,$(BUILD)/5_1_grt.odb)
 
 route: grt

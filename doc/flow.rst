@@ -236,7 +236,6 @@ clock trees         ``flow/cts.tcl``           ``4_1_cts.odb``
 setup repair        ``flow/cts_repair.tcl``    ``4_2_cts_repair.odb``
 hold repair         ``flow/hold.tcl``          ``4_3_hold.odb``
 test-mode hold      ``flow/mode_hold.tcl``     ``4_4_shift_slow.odb`` to ``4_7_capture_fast.odb``
-rx_ready clock      ``flow/port_clock.tcl``    ``4_8_port_clock.odb``
 global routing      ``flow/grt.tcl``           ``5_1_grt.odb``
 detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
 extraction          ``flow/extract.tcl``       ``5_2_route.spef``
@@ -255,7 +254,7 @@ Target                   Action
 ``floorplan``            floorplan, pad ring, macros, scan flops and power grid
 ``place``                global placement, scan stitching, repair and detailed placement
 ``cts``                  clock trees, setup repair at the slow corner, hold repair at the fast corner,
-                         hold repair in shift and capture at both corners, the rx_ready clock branch
+                         hold repair in shift and capture at both corners
 ``grt``                  SRAM-edge diodes, global routing, setup and antenna repair
 ``route``                detailed routing and antenna repair
 ``eco``                  extraction, then setup and hold ECOs on the routed database

@@ -47,13 +47,15 @@ proc open_mode_stage {name corner mode} {
 
 # Paths that exist only in test mode, timed by the flow with the modes
 # left free. The scan enable switches only in shift, where rx_valid has
-# 40 ns, and rst_n drives the resets directly only in test mode, where it
+# 40 ns, and so do the scan inputs from the rx pins, which the shift hold
+# repair delays. rst_n drives the resets directly only in test mode, where it
 # is bounded to 40 ns as in capture. As functional crossings into clk they
 # fail by 2 to 4 ns, so the flow alone cuts or widens them. The scan-out
 # muxes pass the chains to the tx pins only in shift, where the pins are
 # strobed by clk, while the flow times them against tx_clk.
 proc flow_exceptions {} {
   set_false_path -from [get_ports rx_valid] -to [get_pins -hierarchical */SCE]
+  set_false_path -from [get_ports {rx_first rx_data[*]}] -to [get_pins -hierarchical */SCD]
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] 40.0
   set_false_path -through [get_pins scan_chain*_out_mux/A1]
 }

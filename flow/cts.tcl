@@ -107,6 +107,24 @@ proc early_tdo_clock {} {
 }
 early_tdo_clock
 
+# Early rx_clk branch for the rx_ready register
+# rx_ready has 6.7 ns from the rx_clk pin edge to its pin, of which its
+# pad takes 4.4 ns into the 10 pF board load, and through the 2.2 ns tree
+# it missed by 1.87 ns after repair. Its register takes rx_clk from a
+# buffer on the pad's own net, placed beside it, ahead of every repair.
+set block    [ord::get_db_block]
+set register [$block findInst {u_core.u_rx.rx_ready$_DFF_PN0_}]
+set root     [[[$block findInst u_pad_rx_clk] findITerm p2c] getNet]
+set early    [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] rx_ready_clock_buf]
+set early_net [odb::dbNet_create $block rx_ready_clock]
+$early_net setSigType CLOCK
+[$early findITerm A] connect $root
+[$early findITerm X] connect $early_net
+[$register findITerm CLK] disconnect
+[$register findITerm CLK] connect $early_net
+$early setLocation [[$register getBBox] xMin] [[$register getBBox] yMin]
+$early setPlacementStatus PLACED
+
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_flow_sdc

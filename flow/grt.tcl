@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
-open_routing_stage 4_8_port_clock slow
+open_routing_stage 4_7_capture_fast slow
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
