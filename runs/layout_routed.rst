@@ -72,7 +72,7 @@ subtree. The setup ECO resized 42 cells and rerouted 170 nets, giving
 
 The whole sign-off ran on the run 20 GDS with decoding as the power
 workload. Its verdicts are listed below. Placement, structure, antenna,
-equiv, grid, parasitics, corners, macros and crossings fail only on their
+equiv, grid, parasitics, corners, macros, crossings and lvs fail only on their
 pending rows, which named misses that no longer occurred and have since
 been removed. The sdc check failed with no pending row.
 
@@ -106,6 +106,7 @@ been removed. The sdc check failed with no pending row.
    OPEN  ir           0 of 1 items passed, 1518 s
    OPEN  routing      5 of 6 items passed, 1647 s
    OPEN  rtl          4 of 6 items passed, 1772 s
+   FAIL  lvs          28 of 29 items passed, 4707 s
 
 5. Findings and fixes
 =====================
