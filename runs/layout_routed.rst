@@ -162,7 +162,11 @@ Open after run 20
   (limit 150 ps). The rtl check finds 1,094 of 14,582 registers whose next
   state it could not match to the RTL, with 212 RTL registers and 31
   netlist registers left without a partner; equiv, synthesized against
-  final netlist, passes. The routing check counts the 34 signal ports,
+  final netlist, passes. LVS passes. The density deck finds Metal2 at
+  29.64% over the die against a minimum of 35%, and 23 windows of 800 um
+  on Metal2 to Metal4 under 25%, all over the core: the metal fill keeps
+  1 um from the cells' TRANS marking (MFil.d), so it leaves the cell rows
+  unfilled. The other rule decks had not ended after 100 minutes. The routing check counts the 34 signal ports,
   which are the bond pads' TopMetal2 openings, as wires above Metal5; the
   own check ``make check-top-layer`` finds no signal wire above Metal5.
 

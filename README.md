@@ -125,6 +125,9 @@ The main open items are these:
   8.2 ns, faster than the 50 ns that func signs off, and at 50 ns it does
   not end within its watchdog. IR drop and current density wait on it.
 - The tdo pad's load, 10 pF and its wire, lies beyond its delay tables.
+- Metal2 covers 29.64% of the die against the kit's 35% minimum, and 23
+  windows of 800 um on Metal2 to Metal4 lie under 25%, because the metal
+  fill keeps out of the cell rows. LVS passes.
 - The rtl check leaves 1,094 registers unmatched to the RTL, while equiv of
   the synthesized and the final netlist passes; the cause is not known.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
