@@ -370,8 +370,29 @@ bist       -0.018    -0.276    as func
 ========== ========= ========= ===============================================
 
 The worst hold slack is -0.670 ns in every mode, with ideal clocks and
-before any hold repair. The clock tree, hold repair and routing are not
-part of this flow yet. The layout picture of the placed database is
+before any hold repair. The layout picture of the placed database is
 ``runs/ctcdec_placed.png``. KLayout draws the standard cells, which have no
 GDS at this stage, as empty, so it shows the floorplan, macros, pads and
 grid.
+
+The first routed chip (run 20) is summarized below, from the flow's own
+reports and the project's checks on its final database. Its sign-off run
+and the misses that it found are in the run record "First routed chip and
+its sign-off run".
+
+================================== ================================
+Figure                             Value
+================================== ================================
+standard cell area                 2,038,047 um2 (131,719 cells)
+core utilization with macros       63.1%
+clock buffer area                  0.127 mm2
+hold buffers                       1,137, 0.91% of the cell area
+global routing overflow            none, Metal2 at 44% of capacity
+detailed routing                   no violation after 5 iterations
+antenna violations                 none after 3 repair rounds
+filler cells                       192,316
+slow corner after the setup ECO    +0.007 ns (flow's extraction)
+fast corner hold after the ECO     +0.023 ns
+================================== ================================
+
+The layout picture of the final database is ``runs/ctcdec_final.png``.
