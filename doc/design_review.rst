@@ -227,9 +227,10 @@ reference.
 3. Layout review
 ================
 
-The first pass from the placed database to the routed chip was read stage
-by stage, and the findings below were fixed in the flow or in the
-sign-off configuration. None of them called for a change of the RTL.
+The passes from the placed database to the routed chip and its first
+sign-off run were read stage by stage, and the findings below were fixed
+in the flow or in the sign-off configuration, or are open. None of them
+called for a change of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +283,7 @@ sign-off configuration. None of them called for a change of the RTL.
      - serious
      - Stitching names them apart (``_q``, ``_out``), and the fill stage
        renames any net that still shares a cell's name.
-     - fixed, stitch not yet rerun
+     - fixed, routed in run 20 (no net renamed at fill)
      - ``make scan-shift``
    * - L6
      - A lockup latch follows the first stage of the ``rx_clk`` reset
@@ -292,5 +293,61 @@ sign-off configuration. None of them called for a change of the RTL.
      - No segment may end on a synchronizer's first stage. Stitching the
        global-placement database again puts ``stage[1]`` ahead of the
        latch.
-     - fixed, route not yet rerun
+     - fixed, crossings pass in run 20
      - sign-off crossings
+   * - L7
+     - The tree builder chose ``sg13g2_buf_16`` for 4,119 clock buffers and
+       doubled the spacing of 653 clock nets, so detailed routing stalled
+       at about 100 Metal2 violations in the beam banks.
+     - serious
+     - Trees of ``buf_4`` and ``buf_8`` with default rules.
+     - fixed, run 20 routed with no violation
+     - sign-off routing
+   * - L8
+     - Port delays counted from the registers' mean clock arrival, while the
+       interface budgets are given at the pins (rx inputs 1.99 ns late).
+     - serious
+     - Every port delay counts from its clock's pin edge.
+     - fixed, not yet judged routed
+     - sign-off sdc
+   * - L9
+     - With budgets at the pins, ``rx_ready`` and ``tdo`` cannot meet their
+       output budgets through the clock trees and 10 pF pad loads.
+     - moderate
+     - Both registers take their clock from an early branch on the clock
+       pad's net, listed as timing offsets.
+     - fixed, not yet judged routed
+     - sign-off slack, clocks
+   * - L10
+     - Hold was repaired only under the functional constraints: -1.17 ns
+       at the ring request synchronizer in shift and -2.57 ns at
+       ``tx_data`` in capture.
+     - serious
+     - Hold repair under the shift and capture constraints at both
+       corners, with delay cells on the scan-out mux inputs.
+     - fixed, not yet judged routed
+     - sign-off slack
+   * - L11
+     - Removing buffers in setup repair left nets of up to 25 loads, the
+       ``ring_clk`` root buffer drove 32, and SRAM input slews reached
+       1.37 ns against 0.60 ns.
+     - serious
+     - Design-rule repair after the tree and in both ECOs, no unbuffering
+       after placement, and clock buffers over fanout 8 split.
+     - fixed, not yet judged routed
+     - sign-off electrical
+   * - L12
+     - The metal fill keeps out of the cell rows, so Metal2 covers 29.64%
+       of the die against 35%, and 23 windows of 800 um lie under 25%.
+     - serious
+     - Not yet fixed.
+     - open
+     - sign-off drc
+   * - L13
+     - The decoding workload runs ``ring_clk`` at 8.2 ns, faster than the
+       50 ns that func signs off, so the power run does not start.
+     - serious
+     - Not yet fixed. At 50 ns the workload does not end within its
+       watchdog.
+     - open
+     - sign-off power, ir
