@@ -24,9 +24,9 @@ is recorded in `runs/layout_routed.rst`. The RTL is frozen (see below).
 
 The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
-from the sign-off tool's function checks in run 12 of the run table in
-`runs/runs.rst`, and layout figures from run 20, the first routed chip
-(`runs/layout_routed.rst`).
+from the sign-off tool's function checks, and layout figures from the flow
+and the project's checks, in the runs of the run table in `runs/runs.rst`.
+Run 20 is the first routed chip (`runs/layout_routed.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -47,9 +47,10 @@ from the sign-off tool's function checks in run 12 of the run table in
 | Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-final-ports`, run 20 |
 | Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 20 |
 | Signal wires at or below Metal5                    | Metal5         | none above (2,152,256 segments) | `make check-top-layer`, run 20 |
+| Global routing overflow                            | none           | none (Metal2 44% of capacity)  | `make grt`, run 20            |
 | Longest scan chain over shortest                   | within 2%      | 1,754 over 1,753 flops (0.06%), 7 lockup latches | `make check-chains`, run 12 |
-| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 12      |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | signoff mutants, run 12       |
+| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 20      |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | signoff mutants, run 20       |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops (the
 sign-off tool's size check passes at a ceiling of 96,000), against the
