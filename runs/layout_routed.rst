@@ -150,7 +150,9 @@ Gate simulation of the tap run
   the east-pin monitor was strict again while ``tx_data`` still carried
   the chain outputs, which the reset cleared between ``tx_clk`` edges. The
   scenario now leaves the pins unchecked until test mode ends. The RTL
-  bench passes all 17 items with it; gate simulation has not run again.
+  bench passes all 17 items with it, and gate simulation of the run 20
+  netlists passes every run (``--only gatesim``, 22 of 23 items, the
+  23rd being the pending row that named the miss).
 
 Open after run 20
   The tdo pad's load (10.35 pF with its wire) lies beyond its delay
