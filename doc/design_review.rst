@@ -308,7 +308,7 @@ called for a change of the RTL.
        interface budgets are given at the pins (rx inputs 1.99 ns late).
      - serious
      - Every port delay counts from its clock's pin edge.
-     - fixed, not yet judged routed
+     - fixed, sdc passes in run 21
      - sign-off sdc
    * - L9
      - With budgets at the pins, ``rx_ready`` and ``tdo`` cannot meet their
@@ -316,7 +316,7 @@ called for a change of the RTL.
      - moderate
      - Both registers take their clock from an early branch on the clock
        pad's net, listed as timing offsets.
-     - fixed, not yet judged routed
+     - rx_ready -0.125 ns left in run 21
      - sign-off slack, clocks
    * - L10
      - Hold was repaired only under the functional constraints: -1.17 ns
@@ -325,7 +325,7 @@ called for a change of the RTL.
      - serious
      - Hold repair under the shift and capture constraints at both
        corners, with delay cells on the scan-out mux inputs.
-     - fixed, not yet judged routed
+     - capture met, shift -0.465 ns left in run 21
      - sign-off slack
    * - L11
      - Removing buffers in setup repair left nets of up to 25 loads, the
@@ -334,7 +334,7 @@ called for a change of the RTL.
      - serious
      - Design-rule repair after the tree and in both ECOs, no unbuffering
        after placement, and clock buffers over fanout 8 split.
-     - fixed, not yet judged routed
+     - 13 of 37 items pass in run 21
      - sign-off electrical
    * - L12
      - The metal fill keeps out of the cell rows, so Metal2 covers 29.64%

@@ -172,20 +172,99 @@ Open after run 20
   which are the bond pads' TopMetal2 openings, as wires above Metal5; the
   own check ``make check-top-layer`` finds no signal wire above Metal5.
 
-6. Own checks of the routed chip
+6. Run 21
+=========
+
+Run 21 carries the fixes of section 5 from the clock tree on, at commit
+7dcb9d7 (the placement of run 20 is unchanged apart from the pin-edge
+constraints, which timing-driven placement reads). Its figures through the
+flow are listed below, at the corner of each stage's session.
+
+======================================= =========================================
+Stage                                   Result
+======================================= =========================================
+clock tree                              ring_clk root split in 4 groups of 8,
+                                        tdo and rx_ready on early branches
+setup repair, slow                      -0.650 ns (rx_ready pin), 388 hold buffers
+hold repair, fast                       +0.050 ns, 759 hold buffers
+shift hold, slow                        -2.518 to +0.100 ns, 198 hold buffers
+capture hold, slow                      -2.529 to +0.100 ns, 17 delay cells on
+                                        the scan-out mux inputs
+shift hold, fast                        -0.211 to +0.100 ns, 795 hold buffers
+capture hold, fast                      -0.197 to +0.100 ns
+global routing                          no overflow, setup -1.129 ns after repair
+detailed routing                        39,066 violations after iteration 0,
+                                        none after iteration 4, 65 minutes
+setup ECO, slow                         -0.545 to -0.332 ns, 157 buffers from
+                                        design-rule repair, 845 nets rerouted
+hold ECO, fast                          -0.004 to +0.024 ns
+======================================= =========================================
+
+The worst setup path after global routing runs from ``rx_first`` to the
+``rx_ready`` register: capture-mode hold repair, which sees the ``rx``
+inputs change at the clock pin, put four delay cells on the segment of
+``rx_first`` that the other receiver registers share, and the early
+``rx_ready`` clock leaves that path no room for them. Hold repair in
+capture needs the functional input budget as its setup guard, or the delay
+cells belong on the branches to the later-clocked registers.
+
+The sign-off checks of the layout and timing ran on the run 21 GDS
+(``--only`` without the decks, power, rtl and the function checks that
+CI runs). Their verdicts are listed below.
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   PASS  structure    7 of 7 items passed
+   FAIL  antenna      0 of 1 items passed (21 nets, worst ratio 773)
+   PASS  crossings    17 of 17 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   13 of 37 items passed
+   OPEN  slack        63 of 78 items passed
+   PASS  corners      18 of 18 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  33 of 33 items passed
+   OPEN  clocks       52 of 56 items passed
+   FAIL  sdc          41 of 42 items passed (only the pending row of run 20)
+
+The pin-edge budgets pass the sdc check, gate simulation passes every run,
+capture hold at the ``tx_data`` pins is met, shift hold fell from -1.174 ns
+to -0.465 ns (8 endpoints from ``rx_first``), and ``rx_ready`` at its pin
+from -1.87 ns to -0.125 ns. Setup at the slow corner is worse, -1.064 ns
+over 1,348 endpoints against the flow's own -0.332 ns after the ECO: the
+ECO rerouted 845 nets after design-rule repair and timed them with the
+parasitics of the route before it. The ECOs also reran routing on those
+nets without antenna repair, which left 21 antenna violations. SRAM input
+slews on the bigram macros still reach 2.24 ns, and the hold miss at the
+BIST program copy from the TAP (-0.270 ns in func) is unchanged. The next
+pass is to extract again inside the ECO before judging it, to repair
+antennas in the ECO as in routing, to buffer the SRAM inputs at their
+pins, and to run capture hold repair with the functional input budget as
+its setup guard.
+
+7. Own checks of the routed chip
 ================================
 
-The project's own checks ran on the run 20 database and netlist, as
-listed below.
+The project's own checks ran on the run 20 and run 21 databases and
+netlists, as listed below.
 
-====================== ====================================================
-Check                  Result
-====================== ====================================================
-scan shift             8 chains of 1,753 and 1,754 flops, 14,029 scan flops,
-                       pass
-netlist BIST           done by cycle 21,453 on the TAP, all ten macros pass,
-                       stuck bit read back at macro 6, 0x26B, bit 13
-hold buffers           1,137 cells, 0.91% of the cell area (limit 8%)
-port registers         worst 328.9 um (limit 400), utilization 63.1%
-signal wires           none above Metal5 (2,152,256 segments)
-====================== ====================================================
+====================== ================================= =================================
+Check                  Run 20                            Run 21
+====================== ================================= =================================
+scan shift             8 chains of 1,753 and 1,754       the same, pass
+                       flops, 14,029 scan flops, pass
+netlist BIST           done by cycle 21,453 on the TAP,  the same, pass
+                       all ten macros pass, stuck bit
+                       read back at macro 6, 0x26B,
+                       bit 13
+hold buffers           1,137 cells, 0.91% of the cell    2,144 cells, 1.70%
+                       area (limit 8%)
+port registers         worst 328.9 um (limit 400),       worst 328.9 um, utilization
+                       utilization 63.1%                 63.5%
+signal wires           none above Metal5                 none above Metal5
+                       (2,152,256 segments)              (2,168,278 segments)
+====================== ================================= =================================

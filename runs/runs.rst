@@ -38,6 +38,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 18  CI, clean clone, commit 7229e93  ci-flow                                                        9 steps passed
 19  CI, clean clone, commit 6424205  ci-flow   -0.570   -2.733   -0.683                  1,874,515  9 steps passed; chains re-stitched, 8 lockups
 20  tree of buf_4/buf_8, no NDR      signoff   -0.557   -146.2   -2.571 0        37,986  2,038,047  First routed chip and its sign-off run
+21  pin-edge budgets, test holds    signoff   -1.064   -282.6   -0.465 0        39,066  2,057,635  First routed chip and its sign-off run
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -107,4 +108,6 @@ repair recover it (run 17). Its timing lines:
 Run 20 is the first routed chip, at commit bb82763: detailed routing ended
 with no violation, and its slack, hold and area figures above are those of
 the whole sign-off run on its GDS (slow corner setup, worst hold of any
-mode, cell area of the final netlist).
+mode, cell area of the final netlist). Run 21, at commit 7dcb9d7, carries
+the fixes that run 20's sign-off called for; its figures come from the
+sign-off checks of layout and timing, without the decks.

@@ -14,11 +14,13 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 The design is not signed off. Run 20 carried it from synthesis through
 clock trees, repair, global and detailed routing, ECOs, filler cells and a
 GDS with seal ring and fill, and then through the whole sign-off run
-(`make signoff`). Detailed routing ended with no violation. The sign-off
-run found misses in port constraints, test-mode hold, design rules, power
-and the RTL comparison, which `signoff/pending` lists with their figures;
-the fixes are committed, and the run that carries them through routing
-is recorded in `runs/layout_routed.rst`. The RTL is frozen (see below).
+(`make signoff`). Detailed routing ended with no violation, and LVS
+passed. Run 21 carries the fixes that the sign-off run called for: its
+layout and timing checks pass the port constraints, gate simulation,
+crossings and equivalence, and still miss setup, some hold, design rules,
+clock slew and antennas. `signoff/pending` lists every open item with its
+figure, and `runs/layout_routed.rst` records both runs. The RTL is frozen
+(see below).
 
 ## Targets and results
 
@@ -36,14 +38,14 @@ Run 20 is the first routed chip (`runs/layout_routed.rst`).
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 20 final netlist |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, run 20 final netlist |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, runs 20 and 21 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, runs 20 and 21 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup, every mode, routed, slow corner             | met            | -0.557 ns (789 endpoints, sorter clock gates) | `make signoff`, run 20 |
-| Hold, every mode, routed                           | met            | func -0.230 ns, shift -1.174 ns, capture tx pins -2.571 ns | `make signoff`, run 20 |
+| Setup, every mode, routed, slow corner             | met            | -1.064 ns (1,348 endpoints); rx_ready pin -0.125 ns | sign-off slack, run 21 |
+| Hold, every mode, routed                           | met            | func -0.270 ns (BIST program copy), shift -0.465 ns (8 endpoints), capture met | sign-off slack, run 21 |
 | Static IR drop per rail                            | 1.6%           | not measured: the power run did not start | `make signoff`, run 20 |
 | Current density                                    | under 70% of DC limit | not measured: needs the power run | run 20              |
-| Hold buffers                                       | under 8% of cell area | 0.91% (1,137 cells)     | `make check-hold-buffers`, run 20 |
+| Hold buffers                                       | under 8% of cell area | 1.70% (2,144 cells)     | `make check-hold-buffers`, run 21 |
 | Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-final-ports`, run 20 |
 | Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 20 |
 | Signal wires at or below Metal5                    | Metal5         | none above (2,152,256 segments) | `make check-top-layer`, run 20 |
@@ -118,10 +120,11 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 20's sign-off misses (port delays counted from the mean clock
-  arrival instead of the pin edge, hold in shift and capture, design
-  rules, the tap gate simulation) have fixes committed that no routed run
-  has been judged on yet.
+- Run 21 misses setup by 1.064 ns at the slow corner (1,348 endpoints),
+  where the flow's own extraction read -0.332 ns after the ECO, and the
+  ECOs left 21 antenna violations and SRAM input slews up to 2.24 ns.
+- The density and rule decks, LVS and the rtl check have not run on run
+  21; on run 20 LVS passed and density failed (below).
 - The power run cannot start: the decoding workload runs `ring_clk` at
   8.2 ns, faster than the 50 ns that func signs off, and at 50 ns it does
   not end within its watchdog. IR drop and current density wait on it.
