@@ -110,4 +110,6 @@ with no violation, and its slack, hold and area figures above are those of
 the whole sign-off run on its GDS (slow corner setup, worst hold of any
 mode, cell area of the final netlist). Run 21, at commit 7dcb9d7, carries
 the fixes that run 20's sign-off called for; its figures come from the
-sign-off checks of layout and timing, without the decks.
+sign-off checks of layout and timing, without the decks. Its main
+figures are recorded in ``runs/signoff.csv``, which that sign-off run
+wrote with ``--record``.
