@@ -6,10 +6,14 @@ include  = "signoff/ctcdec.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The power workload: decoding (workload) or BIST of all ten macros (bist).
+# The power workload: decoding (power, the workload run with ring_clk at
+# its 50 ns sign-off period throughout) or BIST of all ten macros
+# (bist_power), each with the window of its run that power reads.
 # make signoff runs the first and make power-bist the second.
 [vars]
-load = "workload"
+load = "power"
+from = "sustained_start_ns"
+to   = "sustained_end_ns"
 
 [files]
 synth = "build/flow/ctcdec/1_synth.v"
@@ -80,6 +84,10 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 [power]
 mode     = "func"
 workload = "+test=$load"
+# The window that the run prints: sustained decoding after the tables have
+# loaded, or the BIST run.
+from_ns  = "$from"
+to_ns    = "$to"
 
 # ---------------------------------------------------------------------------
 # Timing

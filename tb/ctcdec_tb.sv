@@ -927,6 +927,12 @@ module ctcdec_tb;
                            cycles, word[239:208], word[207:176]));
           if (bist_fail_seen != mode[1])
             fail(mode[1] ? "BIST passed a program that must fail" : "BIST reports a failure");
+
+          // BIST window, for the power analysis of the BIST workload
+          if (mode[2] && !failed) begin
+            $display("FIGURE bist_start_ns %0.0f", bist_start_time);
+            $display("FIGURE bist_end_ns %0.0f", bist_done_time);
+          end
         end
 
         OP_READY_LOW: begin

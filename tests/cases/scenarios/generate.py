@@ -302,6 +302,24 @@ def run_workload(full, rng):
     return run
 
 
+def run_power(full, rng):
+    # The workload with every clock at its sign-off period for the whole
+    # run, so the tables take about 5.7 ms to load over the ring.
+    # Its frames are the workload's, whose rows tables_workload.hex holds.
+    run = Run("power", ring_ns=50.0, watchdog_us=9000)
+    run.note("the workload with ring_clk at 50 ns, for the power analysis")
+    frames = workload_frames(full, random.Random(f"{SEED}-workload"))
+    tables = workload_tables(full, frames, WORKLOAD_REGISTERS)
+    run.load_tables(tables, TABLE_WORKLOAD, WORKLOAD_REGISTERS)
+    run.frames(frames)
+    run.settle()
+    run.step(OP_FIGURE_RATE, 0, 16, len(frames) - 16)
+    run.read_counters()
+    run.flush_ring()
+    run.end()
+    return run
+
+
 def run_same_channel(small, rng):
     run = Run("same_channel", watchdog_us=1500)
     run.note("back-to-back frames of channel 9")
@@ -348,10 +366,11 @@ def bist_program(run, new, old):
     run.tap_dr(144, data_in=program_bits(new), expected=program_bits(old), mask=(1 << 144) - 1)
 
 
-def bist_wait(run, cycles=None, fail=False, figure=False):
-    """Polls STATUS until done. cycles: (lowest, highest) count expected."""
+def bist_wait(run, cycles=None, fail=False, figure=False, window=False):
+    """Polls STATUS until done. cycles: (lowest, highest) count expected.
+    window prints the start and done times that bound the power window."""
     lowest, highest = cycles or (0, 0)
-    run.step(OP_BIST_WAIT, int(figure) | (2 if fail else 0),
+    run.step(OP_BIST_WAIT, int(figure) | (2 if fail else 0) | (4 if window else 0),
              BIST_LIMIT_CYCLES & 0xFFFF, BIST_LIMIT_CYCLES >> 16,
              lowest.to_bytes(4, "big") + highest.to_bytes(4, "big"))
 
@@ -365,6 +384,10 @@ def bist_diagnosis(run, expected=BIST_PASS):
 # with room for the ring polling, which reports done up to 42 cycles late.
 BUILTIN_CYCLES = (20480, 20600)
 SHORT_CYCLES = (4080, 4250)
+
+# A STATUS poll takes 50 ring cycles at 50 ns (about 260 clk cycles), so
+# done is seen up to one poll later than with the 8.2 ns polling above.
+POWER_CYCLES = (20480, 20850)
 
 
 def run_bist(small, rng):
@@ -495,6 +518,26 @@ def run_bist(small, rng):
         bist_wait(run, (WRITE_LEAST_CYCLES, BIST_LIMIT_CYCLES))
         bist_mode(run, False)
     run.read_reg(cm.STATUS)
+    run.flush_ring()
+    run.end()
+    return run
+
+
+def run_bist_power(small, rng):
+    # The watchdog lies beyond the BIST limit of 30,000 cycles (about 300 us
+    # into the run), so a BIST that never finishes fails on that limit.
+    run = Run("bist_power", ring_ns=50.0, watchdog_us=400)
+    run.note("built-in March C- of all ten macros, every clock at its sign-off period")
+    bist_program(run, BUILTIN_PROGRAM, BUILTIN_PROGRAM)
+    bist_mode(run, True, start=True)
+    run.model.bist()
+    run.wait_clk(20)
+    run.step(OP_READY_LOW, arg=1)
+    bist_wait(run, POWER_CYCLES, window=True)
+    run.step(OP_READY_LOW, arg=0)
+    bist_mode(run, False)
+    bist_diagnosis(run)
+    run.read_counters()
     run.flush_ring()
     run.end()
     return run
@@ -1028,9 +1071,11 @@ def run_history(small, rng):
 
 RUNS = {
     "workload": ("full", run_workload),
+    "power": ("full", run_power),
     "same_channel": ("small", run_same_channel),
     "latency": ("small", run_latency),
     "bist": ("small", run_bist),
+    "bist_power": ("small", run_bist_power),
     "resets": ("small", run_resets),
     "rx_errors": ("small", run_rx_errors),
     "ring": ("tiny", run_ring),
