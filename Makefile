@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-bist check-ports scan-shift netlist-bist check-hold-buffers check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-decoding check-ports scan-shift netlist-bist check-hold-buffers check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -133,16 +133,26 @@ route: grt
 	$(call run_stage,5_2_route,$(BUILD)/5_1_grt.hash flow/setup.tcl flow/drt.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/drt.tcl,$(BUILD)/5_2_route.odb)
 
+# Each ECO session reads the parasitics of its input database, extracted in
+# a session of their own at the ECO's corner.
+ECO_INPUTS = flow/setup.tcl flow/corners.tcl flow/eco.tcl
+
 eco: route
-	$(call run_stage,5_2_extract,$(BUILD)/5_2_route.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
-	  STAGE=5_2_route $(OPENROAD) flow/extract.tcl,$(BUILD)/5_2_route.spef)
-	$(call run_stage,5_3_eco_slow,$(BUILD)/5_2_extract.hash flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
-	  ECO_CORNER=slow ECO_FROM=5_2_route ECO_TO=5_3_eco_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco_slow.odb)
-	$(call run_stage,5_4_eco_fast,$(BUILD)/5_3_eco_slow.hash flow/setup.tcl flow/corners.tcl flow/eco.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
-	  ECO_CORNER=fast ECO_FROM=5_3_eco_slow ECO_TO=5_4_eco_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_4_eco_fast.odb)
+	$(call run_stage,5_3_extract,$(BUILD)/5_2_route.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_2_route CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_2_route_slow.spef)
+	$(call run_stage,5_3_eco_slow,$(BUILD)/5_3_extract.hash $(ECO_INPUTS) $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=slow ECO_MODE=func ECO_SETUP=1 ECO_FROM=5_2_route ECO_TO=5_3_eco_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco_slow.odb)
+	$(call run_stage,5_4_extract,$(BUILD)/5_3_eco_slow.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_3_eco_slow CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/5_3_eco_slow_fast.spef)
+	$(call run_stage,5_4_eco_fast,$(BUILD)/5_4_extract.hash $(ECO_INPUTS) $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=fast ECO_MODE=func ECO_FROM=5_3_eco_slow ECO_TO=5_4_eco_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_4_eco_fast.odb)
+	$(call run_stage,5_5_extract,$(BUILD)/5_4_eco_fast.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_4_eco_fast CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_4_eco_fast_slow.spef)
+	$(call run_stage,5_5_eco_shift,$(BUILD)/5_5_extract.hash $(ECO_INPUTS) constraints/shift.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  ECO_CORNER=slow ECO_MODE=shift ECO_FROM=5_4_eco_fast ECO_TO=5_5_eco_shift $(OPENROAD) flow/eco.tcl,$(BUILD)/5_5_eco_shift.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_4_eco_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_5_eco_shift.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill
@@ -166,13 +176,14 @@ density: gds
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off with decoding as the power workload, then power and
-# IR drop with BIST of all ten macros as the workload.
+# The whole sign-off with BIST of all ten macros as the power workload,
+# then power and IR drop with decoding as the workload.
 signoff: gds
 	signoff run signoff/ctcdec.toml --out build/signoff/ctcdec
 
-power-bist: gds
-	signoff run signoff/ctcdec.toml --only power,ir -D load=bist --out build/signoff/power_bist
+power-decoding: gds
+	signoff run signoff/ctcdec.toml --only power,ir -D load=power -D from=sustained_start_ns -D to=sustained_end_ns \
+	  --out build/signoff/power_decoding
 
 SIGNOFF_IR ?= build/signoff/ctcdec/ir
 check-current-density: fill

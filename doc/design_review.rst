@@ -345,9 +345,57 @@ called for a change of the RTL.
      - sign-off drc
    * - L13
      - The decoding workload runs ``ring_clk`` at 8.2 ns, faster than the
-       50 ns that func signs off, so the power run does not start.
+       50 ns that func signs off, so the power run does not start. A
+       window over the decoding alone does not help, because each clock's
+       period is taken over the whole run.
      - serious
-     - Not yet fixed. At 50 ns the workload does not end within its
-       watchdog.
-     - open
+     - The power run is the workload with ``ring_clk`` at 50 ns throughout
+       (6.2 ms), and ``bist_power`` runs the built-in BIST with every clock
+       at its period. Both print the window that power reads.
+     - fixed, power 98.21 mW and IR drop 0.97% on run 21
      - sign-off power, ir
+   * - L14
+     - The ECOs timed the routed chip with nominal parasitics extracted
+       before their own reroute, so run 21's flow read -0.332 ns where
+       sign-off read -1.064 ns. Extraction inside the ECO session drops
+       the router's patches, and the router then stops (DRT-1010).
+     - serious
+     - Extraction in a session of its own before each ECO, with the
+       capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off
+       scales it. Antenna repair after each ECO reroute.
+     - fixed in run 22
+     - sign-off slack, antenna
+   * - L15
+     - The comment in the shared constraints says that the TAP-to-clk
+       paths are held constant in func and bist, but the BIST program copy
+       (``program_word`` to ``program_q``) is timed there, and its hold
+       missed by 0.27 ns in run 21. The copy is static data across
+       asynchronous clocks.
+     - moderate
+     - Run 22 meets it with delay cells from the ECO. The hold check should
+       be cut, as for the other TAP crossings, when the constraints next
+       change, which reruns the flow from the clock tree.
+     - open
+     - sign-off slack
+   * - L16
+     - With the scan enable constant, the timer still checks the scan-data
+       pins in func (a lockup latch to ``u_ring.reply``) and the rx inputs
+       to the functional data pins in shift, where the flops take the
+       scan data. The shift hold repair on the shared ``rx_first`` net costs
+       the functional setup of ``rx_ready`` and ``fb_addr``.
+     - moderate
+     - Not yet fixed. A false path to the scan-data pins in the modes that
+       hold the scan enable low, and from the rx inputs to the functional
+       data pins in shift, each proved by the case analysis, when the
+       constraints next change.
+     - open
+     - sign-off slack
+   * - L17
+     - The rtl check leaves 1,094 registers and 156 macro inputs unmatched,
+       because synthesis re-encodes state machines under the RTL's bit
+       names and merges registers that hold equal values.
+     - moderate
+     - Synthesis with ``-nofsm`` and ``keep`` on every flop (+1.7% cell
+       area in a trial synthesis), at the next synthesis.
+     - open
+     - sign-off rtl

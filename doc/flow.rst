@@ -238,9 +238,10 @@ hold repair         ``flow/hold.tcl``          ``4_3_hold.odb``
 test-mode hold      ``flow/mode_hold.tcl``     ``4_4_shift_slow.odb`` to ``4_7_capture_fast.odb``
 global routing      ``flow/grt.tcl``           ``5_1_grt.odb``
 detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
-extraction          ``flow/extract.tcl``       ``5_2_route.spef``
+extraction          ``flow/extract.tcl``       ``5_2_route_slow.spef`` and one before each ECO
 setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
 hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
+shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ==============================================
@@ -257,11 +258,14 @@ Target                   Action
                          hold repair in shift and capture at both corners
 ``grt``                  SRAM-edge diodes, global routing, setup and antenna repair
 ``route``                detailed routing and antenna repair
-``eco``                  extraction, then setup and hold ECOs on the routed database
+``eco``                  three extractions and ECOs on the routed database: func at the slow
+                         corner (design rules, setup, hold), func at the fast corner (design
+                         rules, hold), shift at the slow corner (design rules, hold)
 ``fill``                 filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                  ``6_final.gds`` with seal ring and fill
-``signoff``              ``signoff run signoff/ctcdec.toml``, decoding as the power workload
-``power-bist``           power and IR drop with BIST of all ten macros as the workload
+``signoff``              ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
+                         (``+test=bist_power``) as the power workload, the heavier of the two
+``power-decoding``       power and IR drop with decoding (``+test=power``) as the workload
 ``timing``               placed timing of every mode at the slow corner
 ``check``                constraint checks of every mode, macro legality, supplies
 ``early``                ``signoff run signoff/ctcdec.toml --early`` on the placed database
@@ -327,11 +331,20 @@ repaired once more on the global-route parasitics, and antennas are
 repaired with a 30% ratio margin.
 
 Detailed routing runs with a fixed seed, followed by antenna repair and
-routing again until ``check_antennas`` finds nothing. The extracted
-parasitics then feed two ECO stages, setup at the slow corner and hold at
-the fast one, each in its own session and each after a design-rule
-repair. Only the nets whose pins were added or moved lose their wires and
-are routed again. Plain filler cells close
+routing again until ``check_antennas`` finds nothing. Three ECO stages
+follow, each timed under a sign-off mode's own constraints at one corner
+and each after a design-rule repair: func at the slow corner repairs setup
+and hold and sizes up clock drivers whose pins pass 200 ps of slew (150 ps
+at the typical corner), func at the fast corner repairs hold, and shift at
+the slow corner repairs the hold of the scan and rx inputs. Each reads
+parasitics that a session of their own extracted from its input database,
+with the kit's nominal capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off scales it. Extraction and repair stay in
+separate sessions, because extraction drops the router's patches and the
+router then stops on wires that are no longer orthogonal (DRT-1010). Only
+the nets whose pins were added, resized or moved lose their wires and are
+routed again, with every other cell locked during legalization, and the
+antenna check and repair are repeated on the new wires. Plain filler cells close
 the rows, since the decap cells break Metal1 spacing. The GDS is streamed
 with the kit's layer map, and the seal ring and a tiled metal and active
 fill are added to it.

@@ -6,14 +6,15 @@ include  = "signoff/ctcdec.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The power workload: decoding (power, the workload run with ring_clk at
-# its 50 ns sign-off period throughout) or BIST of all ten macros
-# (bist_power), each with the window of its run that power reads.
-# make signoff runs the first and make power-bist the second.
+# The power workload: BIST of all ten macros (bist_power), the heavier
+# load on run 21 (115.0 mW against 98.2 mW), or decoding (power, the
+# workload run with ring_clk at its 50 ns period throughout), each with the
+# window of its run that power reads. make signoff runs the first and make
+# power-decoding the second.
 [vars]
-load = "power"
-from = "sustained_start_ns"
-to   = "sustained_end_ns"
+load = "bist_power"
+from = "bist_start_ns"
+to   = "bist_end_ns"
 
 [files]
 synth = "build/flow/ctcdec/1_synth.v"
@@ -78,14 +79,24 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+# The kit's extra rules are left out, as a release of over 10,000 cells
+# leaves them out. On run 20 they ran in full (863 rules with the main
+# deck, 168 minutes) and found no marker besides the density rules.
+
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
 [power]
 mode     = "func"
 workload = "+test=$load"
-# The window that the run prints: sustained decoding after the tables have
-# loaded, or the BIST run.
+# The window that the run prints: the BIST run, or sustained decoding
+# after the tables have loaded.
 from_ns  = "$from"
 to_ns    = "$to"
 

@@ -93,7 +93,8 @@ The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
 database under `build/flow/ctcdec/` and reruns only when the hash of its
 inputs changes. `make signoff` runs the whole sign-off on the result, and
-`make power-bist` repeats power and IR drop with BIST as the workload. The
+`make power-decoding` repeats power and IR drop with decoding as the
+workload (the whole run takes BIST of all ten macros, the heavier load). The
 project's own checks of the routed chip are `make scan-shift`,
 `make netlist-bist`, `make check-hold-buffers`, `make check-final-ports`, `make check-top-layer`,
 `make check-current-density` and `make density`. The physical flow
