@@ -109,7 +109,37 @@ report_eco ${mode}_${corner}
 # Repair
 set before [instance_state]
 global_route -start_incremental
+
+# Nets over the fanout limit only by their antenna diodes
+# The resizer counts the diodes as loads, which sign-off leaves out of the
+# fanout limit, and with no estimated parasitics it mends such nets with
+# chains of sg13g2_buf_1. In run 22 one on u_writeback.new_bank took the
+# slow corner from -1.1 to -1.9 ns, so these nets are kept out of the
+# design-rule repair.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    }
+  }
+  if {$loads > 8 && $loads - $diodes <= 8} {
+    lappend diode_nets $net
+  }
+}
+puts "ECO nets over the fanout limit by their diodes alone: [llength $diode_nets]"
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 if {$corner eq "slow"} {
   # Clock pin slews are judged at the typical corner (150 ps). The routed
   # chip's worst clock pin read 346 ps at slow for 233 ps at typical, so

@@ -58,14 +58,19 @@ MACRO_METALS = ("Metal1", "Metal2", "Metal3", "Metal4")
 #   MFil.d          1.0   Metal(n) filler to TRANS
 #   TM1Fil.c        3.0   TopMetal(n) filler to TopMetal(n)
 #   TM1Fil.d        4.9   TopMetal(n) filler to TRANS
-# Filler sizes and spacing follow the rest of the filler rules: AFil.a,
-# GFil.a and MFil.a2 (at most 5 um), AFil.a1 and MFil.a1 (at least 1 um),
-# GFil.b (0.7 um), AFil.b and MFil.b (0.42 um apart), GFil.c (0.8 um),
-# TM1Fil.a and a1 (5 to 10 um) and TM1Fil.b (3 um apart).
+# Filler sizes and spacing follow the rest of the filler rules in the
+# SG13G2 Layout Rules, sections 5.6, 5.9, 5.18, 5.23 and 5.26, although the
+# deck checks only some of them: AFil.a, GFil.a and MFil.a2 (at most 5 um),
+# AFil.a1 and MFil.a1 (at least 1 um), GFil.b (0.7 um), AFil.b and MFil.b
+# (0.42 um apart), GFil.c (0.8 um), TM1Fil.a and a1 (5 to 10 um) and
+# TM1Fil.b (3 um apart).
 SEAL_SPACE = 5.0
 FEOL_KEEP_OUT = 1.1
 METAL_KEEP_OUT = 0.42
 METAL_TRANS_SPACE = 1.0
+METAL_FILL_WIDTH = 1.0
+METAL_FILL_LENGTH = 5.0
+METAL_FILL_SPACE = 0.42
 TOP_KEEP_OUT = 3.0
 TOP_TRANS_SPACE = 4.9
 
@@ -83,24 +88,20 @@ FEOL_UNITS = [
 ]
 
 
-def square(pitch, size):
-    margin = (pitch - size) / 2
-    return (pitch, pitch, [(None, margin, margin, margin + size, margin + size)])
-
-
-# Each metal layer takes large squares first, then bars along its routing
-# direction, which fit the channels between parallel wires, then small
-# squares. Metal1 and Metal2 hold little metal of their own, so they take
-# denser squares. Metal3 to Metal5 already carry the pad ring and the grid,
-# and denser filler would take them towards the 60% ceiling.
-HORIZONTAL_BAR = (4.5, 1.5, [(None, 0.25, 0.25, 4.25, 1.25)])
-VERTICAL_BAR = (1.5, 4.5, [(None, 0.25, 0.25, 1.25, 4.25)])
-METAL_UNITS = {
-    "Metal1": [square(4.2, 3.4), HORIZONTAL_BAR, square(1.9, 1.46)],
-    "Metal2": [square(4.2, 3.2), VERTICAL_BAR, square(2.0, 1.2)],
-    "Metal3": [square(4.2, 3.0), HORIZONTAL_BAR, square(2.0, 1.2)],
-    "Metal4": [square(4.2, 3.0), VERTICAL_BAR, square(2.0, 1.2)],
-    "Metal5": [square(4.2, 3.0), HORIZONTAL_BAR, square(2.0, 1.2)],
+# Metal filler is cut out of the free area rather than stamped from units,
+# because in the core that area lies in channels between routes that are
+# seldom as wide as a unit's pitch box. Slots across the routing direction
+# cut it into pieces at most 5 um long. A piece wider than 5 um is open
+# area and is cut again by a square grid, whose slots set the density there.
+# Each layer gives its routing direction and the side of its open-area
+# squares. Metal3 to Metal5 already carry the pad ring and the grid, so they
+# take smaller squares to stay clear of the 60% ceiling.
+METAL_FILL = {
+    "Metal1": ("horizontal", 4.0),
+    "Metal2": ("vertical", 5.0),
+    "Metal3": ("horizontal", 4.0),
+    "Metal4": ("vertical", 4.0),
+    "Metal5": ("horizontal", 3.4),
 }
 # TopMetal filler stands 3.05 um apart, because the deck flags filler at
 # exactly 3.0 um now and then.
@@ -276,6 +277,57 @@ def place_units(area, units, layers, tag):
             layout.delete_cell(index)
 
 
+def carve_fill(allowed, layer, direction, open_side):
+    """Metal filler pieces in allowed, cut across direction, in tiles."""
+    pitch = um(METAL_FILL_LENGTH + METAL_FILL_SPACE)
+    slot = um(METAL_FILL_SPACE)
+    open_slot = pitch - um(open_side)
+    cuts = pya.Region()
+    grid = pya.Region()
+    for x in range(die.left, die.right, pitch):
+        grid.insert(pya.Box(x, die.bottom, x + open_slot, die.top))
+        if direction == "horizontal":
+            cuts.insert(pya.Box(x, die.bottom, x + slot, die.top))
+    for y in range(die.bottom, die.top, pitch):
+        grid.insert(pya.Box(die.left, y, die.right, y + open_slot))
+        if direction == "vertical":
+            cuts.insert(pya.Box(die.left, y, die.right, y + slot))
+    across = "with_bbox_height" if direction == "horizontal" else "with_bbox_width"
+
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(TILE, TILE)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_border(METAL_KEEP_OUT + 1.0, METAL_KEEP_OUT + 1.0)
+    processor.input("allowed", allowed)
+    processor.input("drawn", layout, top.cell_index(), layer_index(layer, DRAWING))
+    processor.input("cuts", cuts)
+    processor.input("grid", grid)
+    processor.var("keep", um(METAL_KEEP_OUT))
+    processor.var("margin", slot // 2)
+    processor.var("limit", um(METAL_FILL_LENGTH) + 1)
+    processor.var("half_width", um(METAL_FILL_WIDTH) // 2)
+    processor.var("width", um(METAL_FILL_WIDTH))
+    processor.var("space", slot)
+    result = pya.Region()
+    processor.output("filler", result)
+    # Each tile is shrunk by half a slot, so pieces of neighbouring tiles
+    # stand a full slot apart. Opening by 1 um removes what is too narrow.
+    # A piece round a drawn shape would need a polygon with a hole, which
+    # GDS holds only with a cut line, so it is dropped, as is any piece
+    # that still breaks MFil.a1 or MFil.b.
+    processor.queue(f"""
+        var free = (allowed & _tile.sized(-margin)) - drawn.sized(keep) - cuts;
+        var pieces = free.{across}(0, limit, false) + (free.{across}(limit, nil, false) - grid);
+        var fill = pieces.sized(-half_width).sized(half_width).with_holes(0, 1, false);
+        var flaws = fill.width_check(width).polygons(1) + fill.space_check(space).polygons(1);
+        _output(filler, fill.not_interacting(flaws), false)
+    """)
+    processor.execute(f"fill {layer}")
+    return result
+
+
 def report(layer, name):
     area = flat(layer, FILLER).area() * dbu * dbu
     print(f"finish: {name:<10} filler {area / 1e6:8.4f} mm2 "
@@ -309,8 +361,8 @@ for name, layer in METALS.items():
     allowed = metal_allowed - flat(layer, NOFILL) - flat(layer, SLIT)
     if name in MACRO_METALS:
         allowed -= macros.sized(um(METAL_KEEP_OUT))
-    free = free_area(allowed, layer, METAL_KEEP_OUT)
-    place_units(free, METAL_UNITS[name], [layer], name)
+    direction, open_side = METAL_FILL[name]
+    top.shapes(layer_index(layer, FILLER)).insert(carve_fill(allowed, layer, direction, open_side))
     report(layer, name)
     note(f"{name} filled")
 
