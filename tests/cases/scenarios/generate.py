@@ -287,9 +287,7 @@ def workload_tables(full, frames, registers):
 WORKLOAD_REGISTERS = {cm.WORD_PENALTY: 2}
 
 
-def run_workload(full, rng):
-    run = Run("workload", watchdog_us=6000)
-    run.note("32 channels in turn, sustained, full lexicon, rows read by the decoder")
+def decode_workload(run, full, rng):
     frames = workload_frames(full, rng)
     tables = workload_tables(full, frames, WORKLOAD_REGISTERS)
     run.load_tables(tables, TABLE_WORKLOAD, WORKLOAD_REGISTERS)
@@ -302,22 +300,19 @@ def run_workload(full, rng):
     return run
 
 
+def run_workload(full, rng):
+    run = Run("workload", watchdog_us=6000)
+    run.note("32 channels in turn, sustained, full lexicon, rows read by the decoder")
+    return decode_workload(run, full, rng)
+
+
 def run_power(full, rng):
     # The workload with every clock at its sign-off period for the whole
-    # run, so the tables take about 5.7 ms to load over the ring.
-    # Its frames are the workload's, whose rows tables_workload.hex holds.
+    # run, so the tables take about 5.7 ms to load over the ring. Its frames
+    # are the workload's, whose rows tables_workload.hex holds.
     run = Run("power", ring_ns=50.0, watchdog_us=9000)
     run.note("the workload with ring_clk at 50 ns, for the power analysis")
-    frames = workload_frames(full, random.Random(f"{SEED}-workload"))
-    tables = workload_tables(full, frames, WORKLOAD_REGISTERS)
-    run.load_tables(tables, TABLE_WORKLOAD, WORKLOAD_REGISTERS)
-    run.frames(frames)
-    run.settle()
-    run.step(OP_FIGURE_RATE, 0, 16, len(frames) - 16)
-    run.read_counters()
-    run.flush_ring()
-    run.end()
-    return run
+    return decode_workload(run, full, random.Random(f"{SEED}-workload"))
 
 
 def run_same_channel(small, rng):
