@@ -337,12 +337,15 @@ called for a change of the RTL.
      - 13 of 37 items pass in run 21
      - sign-off electrical
    * - L12
-     - The metal fill keeps out of the cell rows, so Metal2 covers 29.64%
-       of the die against 35%, and 23 windows of 800 um lie under 25%.
+     - Metal2 covers 29.5% of the die against 35%, and 23 windows of 800 um
+       lie under 25%. The fill units need free strips wider than most
+       channels between core routes, and one pattern is placed a free
+       area, so filler covered 7.5% of the worst Metal2 window, where 44%
+       was free.
      - serious
-     - Not yet fixed.
-     - open
-     - sign-off drc
+     - The fill is cut out of the free area itself, in pieces of 1 to 5 um.
+     - fixed, Metal2 43.2% and no window under 25% in run 23
+     - sign-off drc, make density
    * - L13
      - The decoding workload runs ``ring_clk`` at 8.2 ns, faster than the
        50 ns that func signs off, so the power run does not start. A
@@ -363,8 +366,18 @@ called for a change of the RTL.
      - Extraction in a session of its own before each ECO, with the
        capacitance scaled by 1.12 at slow and 0.88 at fast as sign-off
        scales it. Antenna repair after each ECO reroute.
-     - fixed in run 22
+     - fixed, antennas pass in runs 22 and 23
      - sign-off slack, antenna
+   * - L18
+     - The ECO's design-rule repair counts antenna diodes as loads, so 97
+       nets exceeded the fanout limit in its view only, and with no
+       estimated parasitics it mended them with ``sg13g2_buf_1`` chains.
+       Run 22's setup fell from -1.064 to -1.935 ns.
+     - serious
+     - Those nets are held do-not-touch during the ECO's design-rule
+       repair.
+     - fixed, setup -0.795 ns in run 23
+     - sign-off slack
    * - L15
      - The comment in the shared constraints says that the TAP-to-clk
        paths are held constant in func and bist, but the BIST program copy
@@ -372,10 +385,12 @@ called for a change of the RTL.
        missed by 0.27 ns in run 21. The copy is static data across
        asynchronous clocks.
      - moderate
-     - Run 22 meets it with delay cells from the ECO. The hold check should
-       be cut, as for the other TAP crossings, when the constraints next
+     - Runs 22 and 23 meet the hold with delay cells from the ECO, and
+       run 23 then misses setup on the same paths by 0.377 ns, since func
+       times them as ``clk`` paths. The crossing should be bounded and its
+       hold cut, as for the other TAP crossings, when the constraints next
        change, which reruns the flow from the clock tree.
-     - open
+     - open, setup -0.377 ns in run 23
      - sign-off slack
    * - L16
      - With the scan enable constant, the timer still checks the scan-data
@@ -388,7 +403,8 @@ called for a change of the RTL.
        hold the scan enable low, and from the rx inputs to the functional
        data pins in shift, each proved by the case analysis, when the
        constraints next change.
-     - open
+     - open, setup -0.795 ns (``rx_ready``), -0.466 ns (scan data in
+       capture) in run 23
      - sign-off slack
    * - L17
      - The rtl check leaves 1,094 registers and 156 macro inputs unmatched,

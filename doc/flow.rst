@@ -409,3 +409,19 @@ fast corner hold after the ECO     +0.023 ns
 ================================== ================================
 
 The layout picture of the final database is ``runs/ctcdec_final.png``.
+
+Run 23 restarts from run 21's detailed routing, with the
+ECO stages and the metal fill described above. Its figures are listed
+below, from its sign-off run and the project's checks.
+
+================================== ================================
+Figure                             Value
+================================== ================================
+standard cell area                 2,059,571 um2 (132,986 cells)
+core utilization with macros       63.5%
+hold buffers                       1.81% of the cell area
+setup, slow corner                 -0.795 ns (181 endpoints)
+hold, every mode and corner        met
+antenna violations                 none
+Metal2 density with fill           43.18% (kit's minimum 35%)
+================================== ================================

@@ -148,3 +148,43 @@ No window is over 75% and no layer over 60%. The fill keeps the filler
 rules of the SG13G2 Layout Rules, section 5.18, including the width and
 spacing that the deck does not check (MFil.a1 and MFil.b). The extracted
 parasitics do not include the fill.
+
+6. Run 23
+=========
+
+Run 23 repeats the ECOs with the diode-only nets held out of design-rule
+repair, and the GDS with the new fill, at commit 502c33d. Its ECO figures
+are listed below, each at the corner of its session.
+
+======================================= =========================================
+Stage                                   Result
+======================================= =========================================
+func, slow                              -1.106 ns (TNS -378.7) before, 97 nets
+                                        held, 10 buffers in 63 nets, 170 cells
+                                        sized up, 60 hold buffers, 514 nets
+                                        rerouted, antennas 4, 1, 0
+func, fast                              hold -0.045 ns before, 168 nets
+                                        rerouted, no antenna violation
+shift, slow                             hold -0.823 ns before, 6 nets rerouted
+GDS                                     176 s, the kit's density check passes
+                                        (Metal2 43.18%)
+======================================= =========================================
+
+The whole sign-off ran again with ``--record``. Setup at the slow corner
+is -0.795 ns over 181 endpoints, from -1.935 ns in run 22 and -1.064 ns in
+run 21, and every hold check is met. The worst paths fall in four groups.
+
+========================================================= ============ ============
+Group                                                     Worst (ns)   Finding
+========================================================= ============ ============
+``rx_first`` to ``rx_ready`` and ``fb_addr``               -0.795       L16
+scan-data pins in capture (lockup latch to ``u_ring``)      -0.466       L16
+BIST program copy from the TAP, timed as a ``clk`` path     -0.377       L15
+write-back to the beam banks                                -0.184       none yet
+``rx_ready`` at its pin                                     -0.105       L9
+========================================================= ============ ============
+
+The first three are paths that the constraints should bound or cut, and
+their delay cells came from hold repair of those same paths. Each fix
+changes a constraint file that every stage from the clock tree reads, so
+it waits for the next full run.

@@ -113,3 +113,15 @@ the fixes that run 20's sign-off called for; its figures come from the
 sign-off checks of layout and timing, without the decks. Its main
 figures are recorded in ``runs/signoff.csv``, which that sign-off run
 wrote with ``--record``.
+
+Runs 22 and 23 restart from run 21's detailed routing with the reworked
+ECOs (run record "Routed ECOs, power workloads and metal fill"). Run 22,
+at commit 6724d64, is the first whole sign-off in which every check ran,
+with BIST of all ten macros as the power workload: SIGNOFF OPEN, with
+antenna, hold, power, IR drop and LVS passing and setup at -1.935 ns from
+the ECO's fanout repair. Run 23, at commit 502c33d, holds the diode-only
+nets out of that repair and carries the new metal fill: setup -0.795 ns,
+hold met, and the kit's density check passes. Its figures are in
+``runs/signoff.csv``, which its sign-off run wrote with ``--record``. A
+clean clone at commit bf10cd0 passed ``make test`` with an empty HOME
+(9 steps passed, 0 failed, 36 minutes while the flow ran beside it).

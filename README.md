@@ -41,14 +41,15 @@ Run 20 is the first routed chip (`runs/layout_routed.rst`).
 | BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, runs 20 and 21 |
 | Scan shift through every chain of the netlist      | all 8 chains   | 1,753 and 1,754 flops, all pass | `make scan-shift`, runs 20 and 21 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup, every mode, routed, slow corner             | met            | -1.064 ns (1,348 endpoints); rx_ready pin -0.125 ns | sign-off slack, run 21 |
-| Hold, every mode, routed                           | met            | func -0.270 ns (BIST program copy), shift -0.465 ns (8 endpoints), capture met | sign-off slack, run 21 |
-| Static IR drop per rail                            | 1.6%           | not measured: the power run did not start | `make signoff`, run 20 |
-| Current density                                    | under 70% of DC limit | not measured: needs the power run | run 20              |
-| Hold buffers                                       | under 8% of cell area | 1.70% (2,144 cells)     | `make check-hold-buffers`, run 21 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (west, north), 43.1 um east | `make check-final-ports`, run 20 |
+| Setup, every mode, routed, slow corner             | met            | -0.795 ns (181 endpoints; rx_first to rx_ready); rx_ready pin -0.105 ns | sign-off slack, run 23 |
+| Hold, every mode, routed                           | met            | met in every mode at every corner | sign-off slack, runs 22 and 23 |
+| Power, heavier load (BIST of all ten macros)       | none           | 115.06 mW; decoding 98.21 mW  | sign-off power, run 22; `make power-decoding` on run 21 |
+| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.97% (decoding) | sign-off ir, run 22; run 21 |
+| Current density                                    | under 70% of DC limit | 65.2% worst (VDD Metal1, BIST at 1.25 times) | `make check-current-density`, run 22 |
+| Hold buffers                                       | under 8% of cell area | 1.81%                   | `make check-hold-buffers`, run 23 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 23 |
 | Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 20 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,152,256 segments) | `make check-top-layer`, run 20 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,165,663 segments) | `make check-top-layer`, run 23 |
 | Global routing overflow                            | none           | none (Metal2 44% of capacity)  | `make grt`, run 20            |
 | Longest scan chain over shortest                   | within 2%      | 1,754 over 1,753 flops (0.06%), 7 lockup latches | `make check-chains`, run 12 |
 | RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 20      |
@@ -121,20 +122,23 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 21 misses setup by 1.064 ns at the slow corner (1,348 endpoints),
-  where the flow's own extraction read -0.332 ns after the ECO, and the
-  ECOs left 21 antenna violations and SRAM input slews up to 2.24 ns.
-- The density and rule decks, LVS and the rtl check have not run on run
-  21; on run 20 LVS passed and density failed (below).
-- The power run cannot start: the decoding workload runs `ring_clk` at
-  8.2 ns, faster than the 50 ns that func signs off, and at 50 ns it does
-  not end within its watchdog. IR drop and current density wait on it.
-- The tdo pad's load, 10 pF and its wire, lies beyond its delay tables.
-- Metal2 covers 29.64% of the die against the kit's 35% minimum, and 23
-  windows of 800 um on Metal2 to Metal4 lie under 25%, because the metal
-  fill keeps out of the cell rows. LVS passes.
-- The rtl check leaves 1,094 registers unmatched to the RTL, while equiv of
-  the synthesized and the final netlist passes; the cause is not known.
+- Run 23 misses setup by 0.795 ns at the slow corner (181 endpoints). The
+  worst paths are `rx_first` to `rx_ready` and `fb_addr`, whose shared
+  segment carries the delay cells of the shift and capture hold repair, the
+  BIST program copy from the TAP, which func times as a `clk` path, and the
+  scan-data pins in capture. Each waits on a constraint change that reruns
+  the flow from the clock tree (design review, findings L15 and L16).
+  `rx_ready` misses its output budget by 0.105 ns.
+- SRAM input slews reach 1.72 ns against 0.60 ns at the slow corner
+  (frame buffer), and the tdo pad's load, 10 pF and its wire, lies beyond
+  the 10 pF end of the tables of every tri-state pad of the kit.
+- Two boundary-scan register clock pins have 172 ps of slew at the typical
+  corner against 150 ps.
+- The rtl check leaves 1,094 registers unmatched to the RTL. Synthesis
+  re-encodes state machines under the RTL's bit names and merges registers
+  that hold equal values, and the check's pairing does not follow either.
+  Synthesis with `-nofsm` and `keep` on every flop would remove the cause
+  at the next synthesis.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
   as wires above Metal5 (a `tool:` row). `make check-top-layer` stands in
   and finds no signal wire above Metal5.
@@ -146,5 +150,4 @@ The main open items are these:
 - The decoder RTL does not elaborate in Icarus Verilog (arrays of packed
   structures and loop-indexed selects), so the four-state reset simulation
   runs on the synthesized netlist.
-- The bench's eleven runs take 42 s together, over the 40 s that the
-  sign-off tool asks for.
+
