@@ -132,8 +132,8 @@ The main open items are these:
 - SRAM input slews reach 1.72 ns against 0.60 ns at the slow corner
   (frame buffer), and the tdo pad's load, 10 pF and its wire, lies beyond
   the 10 pF end of the tables of every tri-state pad of the kit.
-- Two boundary-scan register clock pins have 172 ps of slew at the typical
-  corner against 150 ps.
+- Three boundary-scan register clock pins have up to 184.5 ps of slew at
+  the typical corner against 150 ps, although their drivers were sized up.
 - The rtl check leaves 1,094 registers unmatched to the RTL. Synthesis
   re-encodes state machines under the RTL's bit names and merges registers
   that hold equal values, and the check's pairing does not follow either.
