@@ -188,3 +188,31 @@ The first three are paths that the constraints should bound or cut, and
 their delay cells came from hold repair of those same paths. Each fix
 changes a constraint file that every stage from the clock tree reads, so
 it waits for the next full run.
+
+The whole run took 3,881 s and ended SIGNOFF FAIL, on one item only: the
+drc check passed its deck, with no marker of the main rules or the density
+rules, but failed because the pending row for drc, left from run 22 when
+the run started, had nothing left under it. The row is removed. LVS passed
+(28 of 28), as did antenna, power (114.96 mW on the BIST workload), IR
+drop (1.05%), gatesim, sdc and every function check. Open are slack,
+electrical (SRAM input slews up to 1.72 ns, the tdo pad load), clocks
+(three boundary-scan register clock pins, up to 184.5 ps at the typical
+corner), rtl and the routing tool row. The project's current density
+check on run 23's BIST currents passed, with VDD Metal1 the worst at
+65.1%.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  electrical   13 of 37 items passed
+   OPEN  slack        72 of 78 items passed
+   OPEN  clocks       52 of 56 items passed
+   PASS  power        6 of 6 items passed
+   OPEN  routing      5 of 6 items passed
+   OPEN  rtl          4 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row ctcdec:drc
+   PASS  lvs          28 of 28 items passed
+   SIGNOFF FAIL ctcdec (not signed off): 23 passed; failed: drc; open: rtl,
+   routing, slack, clocks, electrical

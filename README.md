@@ -28,7 +28,8 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`).
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 23 the
+latest, whose whole sign-off is recorded in `runs/signoff.csv`.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -43,14 +44,16 @@ Run 20 is the first routed chip (`runs/layout_routed.rst`).
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
 | Setup, every mode, routed, slow corner             | met            | -0.795 ns (181 endpoints; rx_first to rx_ready); rx_ready pin -0.105 ns | sign-off slack, run 23 |
 | Hold, every mode, routed                           | met            | met in every mode at every corner | sign-off slack, runs 22 and 23 |
-| Power, heavier load (BIST of all ten macros)       | none           | 115.06 mW; decoding 98.21 mW  | sign-off power, run 22; `make power-decoding` on run 21 |
-| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.97% (decoding) | sign-off ir, run 22; run 21 |
-| Current density                                    | under 70% of DC limit | 65.2% worst (VDD Metal1, BIST at 1.25 times) | `make check-current-density`, run 22 |
+| Power, heavier load (BIST of all ten macros)       | none           | 114.96 mW; decoding 98.21 mW  | sign-off power, run 23; `make power-decoding` on run 21 |
+| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.97% (decoding) | sign-off ir, run 23; run 21 |
+| Current density                                    | under 70% of DC limit | 65.1% worst (VDD Metal1, BIST at 1.25 times) | `make check-current-density`, run 23 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, runs 22 and 23  |
 | Hold buffers                                       | under 8% of cell area | 1.81%                   | `make check-hold-buffers`, run 23 |
 | Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 23 |
 | Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 20 |
 | Signal wires at or below Metal5                    | Metal5         | none above (2,165,663 segments) | `make check-top-layer`, run 23 |
 | Global routing overflow                            | none           | none (Metal2 44% of capacity)  | `make grt`, run 20            |
+| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.18% global     | sign-off drc and `make density`, run 23 (the check failed only on a pending row left from run 22) |
 | Longest scan chain over shortest                   | within 2%      | 1,754 over 1,753 flops (0.06%), 7 lockup latches | `make check-chains`, run 12 |
 | RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | signoff coverage, run 20      |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | signoff mutants, run 20       |
