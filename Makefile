@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 PROJECT   := $(abspath .)
-NUM_CORES := 8
+NUM_CORES := 12
 BUILD     ?= $(PROJECT)/build/flow/ctcdec
 ORFS_WORK ?= $(PROJECT)/build/flow/orfs
 LOGS       = $(BUILD)/logs
@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-decoding check-ports scan-shift netlist-bist check-hold-buffers check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-decoding check-ports scan-shift netlist-bist check-hold-buffers check-scan-enable check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -61,7 +61,7 @@ all: place
 # ---------------------------------------------------------------------------
 
 synth:
-	$(call run_stage,1_synth,$(VERILOG_FILES) flow/config.mk,$(VERILOG_FILES) $(NUM_CORES),\
+	$(call run_stage,1_synth,$(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl,$(VERILOG_FILES) $(NUM_CORES),\
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	    VERILOG_FILES="$(abspath $(VERILOG_FILES))" NUM_CORES=$(NUM_CORES) \
 	    do-yosys-canonicalize do-yosys && \
@@ -150,9 +150,17 @@ eco: route
 	  STAGE=5_4_eco_fast CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_4_eco_fast_slow.spef)
 	$(call run_stage,5_5_eco_shift,$(BUILD)/5_5_extract.hash $(ECO_INPUTS) constraints/shift.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
 	  ECO_CORNER=slow ECO_MODE=shift ECO_FROM=5_4_eco_fast ECO_TO=5_5_eco_shift $(OPENROAD) flow/eco.tcl,$(BUILD)/5_5_eco_shift.odb)
+	$(call run_stage,5_6_extract,$(BUILD)/5_5_eco_shift.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_5_eco_shift CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/5_5_eco_shift_fast.spef)
+	$(call run_stage,5_6_eco_shift_fast,$(BUILD)/5_6_extract.hash $(ECO_INPUTS) constraints/shift.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  ECO_CORNER=fast ECO_MODE=shift ECO_FROM=5_5_eco_shift ECO_TO=5_6_eco_shift_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_6_eco_shift_fast.odb)
+	$(call run_stage,5_7_extract,$(BUILD)/5_6_eco_shift_fast.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_6_eco_shift_fast CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_6_eco_shift_fast_slow.spef)
+	$(call run_stage,5_7_eco_setup,$(BUILD)/5_7_extract.hash $(ECO_INPUTS) $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=slow ECO_MODE=func ECO_SETUP=1 ECO_FROM=5_6_eco_shift_fast ECO_TO=5_7_eco_setup $(OPENROAD) flow/eco.tcl,$(BUILD)/5_7_eco_setup.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_5_eco_shift.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_7_eco_setup.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill
@@ -241,6 +249,11 @@ scan-shift: fill
 
 netlist-bist: fill
 	scripts/netlist_bist.sh $(BUILD)/6_final.v
+
+# The scan enable's constant at every scan flop in each sign-off mode, on
+# which the scan-pin exceptions of the constraints rest
+check-scan-enable: fill
+	scripts/check_scan_enable.sh
 
 check-hold-buffers: fill
 	STAGE=6_final $(OPENROAD) scripts/check_hold_buffers.tcl > $(LOGS)/check_hold_buffers.log 2>&1 \

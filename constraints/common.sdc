@@ -163,17 +163,56 @@ set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks rx_cl
 set_false_path -hold -from [get_clocks tck] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk] [shorter_period tck ring_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
-# In func and BIST mode these paths are held constant by the case analysis,
-# except in the layout flow, which leaves the modes free.
-set modes_free [expr {[info exists ::flow_modes_free] && $::flow_modes_free}]
-if {$mode in {capture shift} || $modes_free} {
-  set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] [shorter_period tck clk]
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-}
+# Into clk the test and BIST mode registers are held constant by the case
+# analysis in func and bist, but the BIST program copy (program_word to
+# program_q) is timed in every mode. It is static data, written through the
+# TAP while BIST mode is off, so it is bounded like the other crossings.
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] [shorter_period tck clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Boundary-scan update registers drive the east pads only under EXTEST,
 # a board test clocked by tck alone.
 if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks tx_clk] [shorter_period tck tx_clk]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks tx_clk]
+}
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+# Every scan flop (sg13g2_sdfrbpq) takes the core's scan enable, rx_valid
+# gated by test mode, on its SCE pin. The mode's case analysis makes it
+# constant: low in func and bist (test mode off) and in capture (rx_valid
+# low), where the flops take D, and high in shift, where they take SCD.
+# The timer does not drop the unselected input's checks by itself. In
+# shift, D is cut from the rx inputs, whose hold repair had delayed the
+# functional paths that share the rx_first net. In func, bist and capture
+# the setup of SCD is relaxed by one period rather than cut, so that the
+# crossings into SCD (the lockup latches between clock trees) keep their
+# bound and every SCD keeps its hold check. make check-scan-enable reads
+# each mode's constraints on the final netlist and fails if any scan flop's
+# SCE is not the constant named here. The layout flow, which leaves the
+# modes free, keeps the scan-data paths as they are.
+set modes_free [expr {[info exists ::flow_modes_free] && $::flow_modes_free}]
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbpq*" *]
+if {[llength $scan_flops] > 0} {
+  if {$mode eq "shift"} {
+    # In shift the scan flops take SCD, so their D pins capture nothing.
+    set_false_path -from $rx_inputs -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  } elseif {!$modes_free} {
+    # With the scan enable low the scan flops take D, so SCD captures
+    # nothing; its setup moves one capture period later and its hold
+    # moves back to the same edge as before, counted in capture periods,
+    # which differ from the launch periods at a lockup latch.
+    set scan_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
+    set_multicycle_path -setup 2 -end -to $scan_data
+    set_multicycle_path -hold 1 -end -to $scan_data
+    # The chain heads' SCD pins take the rx inputs straight from their
+    # pads. From rx_clk to clk the crossing bound of one period would
+    # outrank the multicycle above, and the west pad to the head flop of
+    # chain 4 missed it by 0.051 ns in run 24, on a path that captures
+    # nothing here. These paths take the same two periods as the other
+    # scan-data paths; their hold check stays as it is.
+    set_max_delay -ignore_clock_latency -from $rx_inputs -to $scan_data [expr {2 * $period(clk)}]
+  }
 }

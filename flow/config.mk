@@ -43,7 +43,12 @@ export LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITION
 # uses input pads as buffers.
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9615
-export SYNTH_ARGS             = -noabc
+# State machines keep the RTL's encoding (-nofsm): re-encoded one-hot under
+# the RTL's bit names, 697 registers did not pair with the RTL in the rtl
+# check of runs 20, 22 and 23. The hook keeps the registers that synthesis
+# merged with an equal copy.
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/synth_keep.tcl
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1
 export DONT_USE_CELLS        += sg13g2_IOPad*

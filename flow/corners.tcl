@@ -19,7 +19,12 @@ proc read_corner_views {corner} {
   }
 }
 
-proc open_routing_stage {name corner} {
+# A stage after the tree, at one corner. With no mode the flow's own view
+# is read: the functional constraints with the modes left free and the
+# flow's exceptions. With a mode, that sign-off mode's own constraints, for
+# repair of the paths that only it times: crossings that the tester clocks
+# as one clock in shift, and the scan inputs and outputs at the pins.
+proc open_routing_stage {name corner {mode ""}} {
   global build_dir platform_dir project_dir
   read_corner_views $corner
   read_db $build_dir/$name.odb
@@ -27,22 +32,43 @@ proc open_routing_stage {name corner} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set ::clock_tree_built 1
-  read_flow_sdc
-  flow_exceptions
+  if {$mode eq ""} {
+    read_flow_sdc
+    flow_exceptions
+  } else {
+    set ::flow_modes_free 0
+    read_sdc $project_dir/constraints/$mode.sdc
+  }
 }
 
-# A test mode's own constraints, for hold repair of the paths that only
-# that mode times: crossings that the tester clocks as one clock in shift,
-# and the scan inputs and outputs at the pins.
-proc open_mode_stage {name corner mode} {
-  global build_dir platform_dir project_dir
-  read_corner_views $corner
-  read_db $build_dir/$name.odb
-  apply_dont_use
-  source $platform_dir/setRC.tcl
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set ::clock_tree_built 1
-  read_sdc $project_dir/constraints/$mode.sdc
+# Design-rule repair with the nets that pass the fanout limit only by
+# their antenna diodes held. The resizer counts the diodes as loads, which
+# sign-off leaves out of the fanout limit, and mends such nets with chains
+# of sg13g2_buf_1. In run 22 one on u_writeback.new_bank took the slow
+# corner from -1.1 to -1.9 ns.
+proc repair_design_without_diode_nets {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+    if {$loads > 8 && $loads - $diodes <= 8} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "DESIGN REPAIR nets held, over the fanout limit by their diodes alone: [llength $held]"
+  repair_design {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 # Paths that exist only in test mode, timed by the flow with the modes

@@ -74,24 +74,28 @@ proc split_clock_fanout {limit} {
 set ::clock_split_count 0
 split_clock_fanout 8
 
-# Early tck branch for the tdo registers
-# tdo leaves on the falling tck edge and must reach its pin 15 ns before
-# the next rising edge. Behind the tree of the boundary-scan and TAP sinks
-# around the die (2.9 ns), the pad and the 10 pF load, it missed by
-# 0.83 ns, so its two registers take their clock from an inverter on the
-# tck pad's own net, placed beside them.
-proc early_tdo_clock {} {
+# Early branches for two port registers
+# Each takes its clock from a cell on the clock pad's own net, placed
+# beside it, ahead of the tree and of every repair.
+# - tdo leaves on the falling tck edge and must reach its pin 15 ns before
+#   the next rising edge. Behind the tree of the boundary-scan and TAP
+#   sinks around the die (2.9 ns), the pad and the 10 pF load, it missed
+#   by 0.83 ns, so its two registers take tck through an inverter.
+# - rx_ready has 6.7 ns from the rx_clk pin edge to its pin, of which its
+#   pad takes 4.4 ns into the 10 pF board load, and through the 2.2 ns tree
+#   it missed by 1.87 ns after repair, so it takes rx_clk through a buffer.
+proc early_clock {pad master cell net_name flops} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set root  [[[$block findInst u_pad_tck] findITerm p2c] getNet]
-  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] tdo_clock_inv]
-  set net [odb::dbNet_create $block tdo_clock]
+  set root  [[[$block findInst $pad] findITerm p2c] getNet]
+  set early [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell]
+  set net   [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
-  [$inverter findITerm A] connect $root
-  [$inverter findITerm Y] connect $net
+  [$early findITerm A] connect $root
+  foreach iterm [$early getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
   set x 0
   set y 0
-  set flops {{u_core.u_tap.tdo$_DFF_NN0_} {u_core.u_tap.tdo_en$_DFF_NN0_}}
   foreach name $flops {
     set flop  [$block findInst $name]
     set clock [$flop findITerm CLK]
@@ -101,29 +105,40 @@ proc early_tdo_clock {} {
     incr x [$box xMin]
     incr y [$box yMin]
   }
-  $inverter setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
-  $inverter setPlacementStatus PLACED
-  puts "TDO CLOCK from [$root getName] through tdo_clock_inv"
+  $early setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $early setPlacementStatus PLACED
+  puts "EARLY CLOCK from [$root getName] through $cell to [llength $flops] registers"
 }
-early_tdo_clock
+early_clock u_pad_tck sg13g2_inv_4 tdo_clock_inv tdo_clock \
+  {{u_core.u_tap.tdo$_DFF_NN0_} {u_core.u_tap.tdo_en$_DFF_NN0_}}
+early_clock u_pad_rx_clk sg13g2_buf_4 rx_ready_clock_buf rx_ready_clock \
+  {{u_core.u_rx.rx_ready$_DFF_PN0_}}
 
-# Early rx_clk branch for the rx_ready register
-# rx_ready has 6.7 ns from the rx_clk pin edge to its pin, of which its
-# pad takes 4.4 ns into the 10 pF board load, and through the 2.2 ns tree
-# it missed by 1.87 ns after repair. Its register takes rx_clk from a
-# buffer on the pad's own net, placed beside it, ahead of every repair.
-set block    [ord::get_db_block]
-set register [$block findInst {u_core.u_rx.rx_ready$_DFF_PN0_}]
-set root     [[[$block findInst u_pad_rx_clk] findITerm p2c] getNet]
-set early    [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] rx_ready_clock_buf]
-set early_net [odb::dbNet_create $block rx_ready_clock]
-$early_net setSigType CLOCK
-[$early findITerm A] connect $root
-[$early findITerm X] connect $early_net
-[$register findITerm CLK] disconnect
-[$register findITerm CLK] connect $early_net
-$early setLocation [[$register getBBox] xMin] [[$register getBBox] yMin]
-$early setPlacementStatus PLACED
+# A buffer beside the rx_clk pad
+# The pad's core-side output drove about 2,000 um of wire, from the pad
+# on the west edge to the early rx_ready buffer at the north-west corner
+# and to the register and macro tree roots, and reached 1.278 ns of slew
+# at the slow corner against the pad's 1.2 ns in run 24. An sg13g2_buf_16
+# placed at the core edge nearest the pad now takes all three branches,
+# so the pad drives only a few microns.
+proc pad_clock_buffer {pad master cell} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $pad] findITerm p2c]
+  set net   [get_nets [[$iterm getNet] getName]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pin   [$iterm getBBox]
+  set core  [$block getCoreArea]
+  set margin [expr {10 * $dbu}]
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, ([$pin yMin] + [$pin yMax]) / 2))}]
+  insert_buffer -buffer_cell $master -net $net -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $cell -net_name ${cell}_net
+  [$block findNet ${cell}_net] setSigType CLOCK
+  puts "PAD CLOCK BUFFER $pad: [llength $loads] loads behind $cell"
+}
+pad_clock_buffer u_pad_rx_clk sg13g2_buf_16 rx_clk_pad_buf
 
 # Constraints with the tree built
 set ::clock_tree_built 1

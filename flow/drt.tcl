@@ -16,17 +16,6 @@ set route_args [list -output_drc $build_dir/reports/5_2_route_drc.rpt \
 detailed_route {*}$route_args
 
 # Antenna repair
-# Rerouted long nets can break the rule again, so the check is repeated
-# after every repair.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "ANTENNA round $round: $violations nets"
-  if {$violations == 0} break
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/reports/5_2_antennas.txt
+antenna_rounds $route_args $build_dir/reports/5_2_antennas.txt
 
 save_stage 5_2_route

@@ -20,16 +20,8 @@ set corner $::env(ECO_CORNER)
 set mode   $::env(ECO_MODE)
 set setup  [expr {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)}]
 set to     $::env(ECO_TO)
-read_corner_views $corner
-read_db $build_dir/$::env(ECO_FROM).odb
-apply_dont_use
+open_routing_stage $::env(ECO_FROM) $corner $mode
 set block [ord::get_db_block]
-
-source $platform_dir/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set ::clock_tree_built 1
-set ::flow_modes_free 0
-read_sdc $project_dir/constraints/$mode.sdc
 
 proc report_eco {label} {
   global build_dir to
@@ -82,6 +74,8 @@ proc legalize_changed {before} {
 # buffer of each such net is sized up to the strongest clock buffer.
 proc clock_pin_slew_repair {limit} {
   set resized 0
+  set buffered 0
+  set done [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
@@ -94,14 +88,78 @@ proc clock_pin_slew_repair {limit} {
       set master [get_property $cell ref_name]
       puts [format "CLOCK SLEW %s %.3f ns, net %s, driver %s (%s)" [get_full_name $pin] $slew \
         [get_full_name $net] [get_full_name $cell] $master]
+      # A driver sized up serves every sink of its net, but behind a
+      # driver that is already the strongest each sink over the limit
+      # takes its own buffer: in run 24, which handled one sink a net, a
+      # second boundary-scan sink on a buffered trunk was left at 209 ps
+      # at the slow corner.
+      if {[dict exists $done [get_full_name $net]]} continue
       if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
         replace_cell $cell sg13g2_buf_16
+        dict set done [get_full_name $net] 1
         incr resized
+      } elseif {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+        # The driver is already the strongest buffer, on a trunk that runs
+        # past the sink (boundary-scan cells beside the pads hang on the
+        # tck trunks), so the sink takes a buffer of its own beside it.
+        local_clock_buffer $pin $net
+        incr buffered
       }
     }
   }
-  puts "CLOCK SLEW drivers sized up: $resized"
+  puts "CLOCK SLEW drivers sized up: $resized, sinks given their own buffer: $buffered"
 }
+
+# A point beside a pin, in microns, for a new buffer
+proc beside {pin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc local_clock_buffer {pin net} {
+  set name sink_clock_buf[incr ::sink_clock_count]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [beside $pin] -buffer_name $name
+  [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+}
+set ::sink_clock_count 0
+
+# Nets over their slew or capacitance limit on the extracted parasitics
+# The resizer's design-rule repair reads only estimated parasitics, and on
+# a routed net these can be far from the extracted ones: in run 23 the
+# frame buffer's A_DIN[13] read 0.41 ns estimated and 1.72 ns extracted
+# (limit 0.595 ns), behind an sg13g2_buf_1. Each such net, found in the
+# limits report of the extracted view, gets a strong buffer beside its
+# driver that takes all its loads. Nets at the pads' board side are left
+# alone: their limits are the pads' own, listed in the sign-off settings.
+proc extracted_limit_repair {limits} {
+  set nets [dict create]
+  set channel [open $limits]
+  foreach line [split [read $channel] "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set driver [get_cells -of_objects $drivers]
+    if {[string match u_pad_* [get_full_name $driver]]} continue
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    dict set nets [get_full_name $net] [list $net $drivers $driver]
+  }
+  close $channel
+  dict for {name item} $nets {
+    lassign $item net driver_pin driver
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set buffer limit_buf[incr ::limit_buffer_count]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      -location [beside $driver_pin] -buffer_name $buffer -net_name ${buffer}_net
+    puts "LIMIT BUFFER $name driven by [get_full_name $driver] ([get_property $driver ref_name]), [llength $loads] loads"
+  }
+  puts "LIMIT BUFFERS inserted: [dict size $nets]"
+}
+set ::limit_buffer_count 0
 
 read_spef $build_dir/$::env(ECO_FROM)_$corner.spef
 report_eco ${mode}_${corner}
@@ -110,36 +168,8 @@ report_eco ${mode}_${corner}
 set before [instance_state]
 global_route -start_incremental
 
-# Nets over the fanout limit only by their antenna diodes
-# The resizer counts the diodes as loads, which sign-off leaves out of the
-# fanout limit, and with no estimated parasitics it mends such nets with
-# chains of sg13g2_buf_1. In run 22 one on u_writeback.new_bank took the
-# slow corner from -1.1 to -1.9 ns, so these nets are kept out of the
-# design-rule repair.
-set diode_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set loads 0
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-      incr diodes
-    }
-  }
-  if {$loads > 8 && $loads - $diodes <= 8} {
-    lappend diode_nets $net
-  }
-}
-puts "ECO nets over the fanout limit by their diodes alone: [llength $diode_nets]"
-foreach net $diode_nets {
-  $net setDoNotTouch 1
-}
-repair_design -slew_margin 10 -cap_margin 10
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
+extracted_limit_repair $build_dir/reports/${to}_${mode}_${corner}.txt.limits
+repair_design_without_diode_nets -slew_margin 10 -cap_margin 10
 if {$corner eq "slow"} {
   # Clock pin slews are judged at the typical corner (150 ps). The routed
   # chip's worst clock pin read 346 ps at slow for 233 ps at typical, so
@@ -179,17 +209,8 @@ global_route -end_incremental
 set route_args [list -output_drc $build_dir/reports/${to}_drc.rpt -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna repair on the new wires, checked again after every reroute
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "ANTENNA round $round: $violations nets"
-  if {$violations == 0} break
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/reports/${to}_antennas.txt
+# Antenna repair on the new wires
+antenna_rounds $route_args $build_dir/reports/${to}_antennas.txt
 
 # Timing with the new nets estimated, for the log
 estimate_parasitics -placement

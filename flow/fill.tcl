@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_timing_views
-read_db $build_dir/5_5_eco_shift.odb
+read_db $build_dir/5_7_eco_setup.odb
 
 # Filler cells
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b).

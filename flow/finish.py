@@ -232,8 +232,9 @@ if pins + copied == 0:
 # Fill
 # ---------------------------------------------------------------------------
 
-def free_area(allowed, layer, keep_out):
-    """Allowed area less the drawn shapes of layer, sized by keep_out, in tiles."""
+def tiling(allowed, layer, keep_out):
+    """A tiling processor over the die with the allowed area and the drawn
+    shapes of layer as inputs, and keep_out as the variable keep."""
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.threads = threads
@@ -243,6 +244,12 @@ def free_area(allowed, layer, keep_out):
     processor.input("allowed", allowed)
     processor.input("drawn", layout, top.cell_index(), layer_index(layer, DRAWING))
     processor.var("keep", um(keep_out))
+    return processor
+
+
+def free_area(allowed, layer, keep_out):
+    """Allowed area less the drawn shapes of layer, sized by keep_out, in tiles."""
+    processor = tiling(allowed, layer, keep_out)
     result = pya.Region()
     processor.output("free", result)
     processor.queue("_output(free, allowed - drawn.sized(keep), true)")
@@ -294,17 +301,9 @@ def carve_fill(allowed, layer, direction, open_side):
             cuts.insert(pya.Box(die.left, y, die.right, y + slot))
     across = "with_bbox_height" if direction == "horizontal" else "with_bbox_width"
 
-    processor = pya.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = threads
-    processor.tile_size(TILE, TILE)
-    processor.tile_origin(die.left * dbu, die.bottom * dbu)
-    processor.tile_border(METAL_KEEP_OUT + 1.0, METAL_KEEP_OUT + 1.0)
-    processor.input("allowed", allowed)
-    processor.input("drawn", layout, top.cell_index(), layer_index(layer, DRAWING))
+    processor = tiling(allowed, layer, METAL_KEEP_OUT)
     processor.input("cuts", cuts)
     processor.input("grid", grid)
-    processor.var("keep", um(METAL_KEEP_OUT))
     processor.var("margin", slot // 2)
     processor.var("limit", um(METAL_FILL_LENGTH) + 1)
     processor.var("half_width", um(METAL_FILL_WIDTH) // 2)

@@ -79,7 +79,12 @@ report_stage_timing grt
 # Setup repair on the routed estimates
 # Setup reads worse on global-route parasitics than after the tree, so the
 # last misses are repaired here, with the moved cells routed again.
+# Design rules are repaired on the same estimates first: after the tree
+# only placement estimates had been read, and in run 23 nets that the
+# global router had sent around the SRAM pin edges reached sign-off with
+# slews of up to 1.72 ns.
 global_route -start_incremental
+repair_design_without_diode_nets -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 set mode   $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
-open_mode_stage $::env(HOLD_FROM) $corner $mode
+open_routing_stage $::env(HOLD_FROM) $corner $mode
 estimate_parasitics -placement
 report_stage_timing ${mode}_$corner
 

@@ -6,7 +6,10 @@ source [file dirname [info script]]/port_trace.tcl
 
 # Each port's registers are fixed 15 um inside the core edge, level with
 # their pad, while the cells are spread, so that the logic between them
-# gathers at the pads. Where a macro stands there, they move past its
+# gathers at the pads. An output's logic between its registers and its pad
+# is held there too: in run 23 the boundary-scan mux of rx_ready, pulled
+# towards the TAP, stood 520 um from its register and its pad, and the pin
+# missed its budget by 0.105 ns. Where a macro stands there, they move past its
 # nearer end. They stand in ranks of eight 6 um apart, because the timing
 # repair inside global placement stops (RSZ-2008) on a net whose pins all
 # lie on one point. They are released before repair and legalization.
@@ -47,7 +50,7 @@ proc hold_port_registers {} {
     }
     lassign $rank across_x across_y along_x along_y
     set count 0
-    foreach inst [port_registers $port] {
+    foreach inst [concat [port_registers $port] [pad_logic $port]] {
       if {[$inst getPlacementStatus] eq "FIRM"} continue
       set row [expr {$count / 8}]
       set column [expr {$count % 8 - 4}]

@@ -173,3 +173,47 @@ proc port_registers {port} {
   }
   return $found
 }
+
+# Logic cells of the first level before an output pad, with the repeaters
+# on either side of it: the boundary-scan or scan-out mux that drives the
+# pad. Deeper levels reach the TAP's instruction decoding, which all the
+# pads share.
+proc pad_logic {port} {
+  global port_outputs visited test_mode_net
+  if {![info exists test_mode_net]} {
+    find_test_mode_net
+  }
+  set cells {}
+  if {$port ni $port_outputs} {
+    return $cells
+  }
+  set pad [[ord::get_db_block] findInst u_pad_$port]
+  set visited [dict create]
+  set nets {}
+  foreach pin {c2p c2p_en} {
+    set iterm [$pad findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net levels
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] $levels
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_logic $inst]} continue
+      set next [expr {[is_repeater [[$inst getMaster] getName]] ? $levels : $levels + 1}]
+      if {$next > 1} continue
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![skipped_input $input]} {
+          lappend nets [list [$input getNet] $next]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}

@@ -87,3 +87,19 @@ proc all_macros {} {
   }
   return $found
 }
+
+# Antenna repair on a routed database
+# Rerouted long nets can break the rule again, so the check is repeated
+# after every repair, for at most three rounds.
+proc antenna_rounds {route_args report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "ANTENNA round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $report
+}
