@@ -76,8 +76,14 @@ proc distance_to_pad {inst pad side} {
 # Ports
 # ---------------------------------------------------------------------------
 
+# Placement traced the port registers before the chains were stitched.
+# Stitching then puts a scan-out mux ahead of each tx_data pad, one more
+# logic level on the functional path, so those pads are traced one level
+# deeper here.
+set trace_levels $max_levels
 set worst [dict create]
 foreach port [concat $port_inputs $port_outputs] {
+  set max_levels [expr {[string match tx_data_* $port] ? $trace_levels + 1 : $trace_levels}]
   set pad [$block findInst u_pad_$port]
   if {$pad eq "NULL" || ![string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
     fail "no pad u_pad_$port"
