@@ -385,13 +385,12 @@ called for a change of the RTL.
        missed by 0.27 ns in run 21. The copy is static data across
        asynchronous clocks.
      - moderate
-     - Runs 22 and 23 meet the hold with delay cells from the ECO, and
-       run 23 then misses setup on the same paths by 0.377 ns, since func
-       times them as ``clk`` paths. The crossing should be bounded and its
-       hold cut, as for the other TAP crossings, when the constraints next
-       change, which reruns the flow from the clock tree.
-     - open, setup -0.377 ns in run 23
-     - sign-off slack
+     - The tck-to-clk crossing is bounded to the clk period with its hold
+       cut in every mode, as the other TAP crossings are. Up to run 23 the
+       ECO met the hold with delay cells and func then missed setup on the
+       same paths by 0.377 ns.
+     - fixed, no tck-to-clk path among run 24's setup misses
+     - sign-off slack, exceptions
    * - L16
      - With the scan enable constant, the timer still checks the scan-data
        pins in func (a lockup latch to ``u_ring.reply``) and the rx inputs
@@ -399,19 +398,90 @@ called for a change of the RTL.
        scan data. The shift hold repair on the shared ``rx_first`` net costs
        the functional setup of ``rx_ready`` and ``fb_addr``.
      - moderate
-     - Not yet fixed. A false path to the scan-data pins in the modes that
-       hold the scan enable low, and from the rx inputs to the functional
-       data pins in shift, each proved by the case analysis, when the
-       constraints next change.
-     - open, setup -0.795 ns (``rx_ready``), -0.466 ns (scan data in
-       capture) in run 23
-     - sign-off slack
+     - A false path to the scan flops' scan-data pins in func, bist and
+       capture, and from the rx inputs to their functional data pins in
+       shift. ``make check-scan-enable`` shows that each mode's case
+       analysis holds every scan flop's scan enable at the constant that
+       the exception assumes, and fails without the case analysis.
+     - fixed, rx_ready and fb_addr meet setup and no scan-data pin misses in run 24
+     - sign-off slack, exceptions; make check-scan-enable
    * - L17
      - The rtl check leaves 1,094 registers and 156 macro inputs unmatched,
        because synthesis re-encodes state machines under the RTL's bit
        names and merges registers that hold equal values.
      - moderate
-     - Synthesis with ``-nofsm`` and ``keep`` on every flop (+1.7% cell
-       area in a trial synthesis), at the next synthesis.
-     - open
+     - Synthesis with ``-nofsm`` and ``keep`` on every flip-flop. The rtl
+       check passed all six items on a trial synthesis with both (114 s).
+     - fixed, the rtl check passes in run 24; its cost is L22
      - sign-off rtl
+   * - L19
+     - The ECOs' design-rule repair reads only estimated parasitics. The
+       frame buffer's ``A_DIN[13]`` net, behind an ``sg13g2_buf_1``, ran
+       1,145 um for a 225 um span around the macro's pin edge and read
+       0.41 ns of slew estimated against 1.72 ns extracted (limit
+       0.595 ns); 63 pins were over at the slow corner in run 23.
+     - serious
+     - Each ECO buffers every net over its limit in the extracted view with
+       an ``sg13g2_buf_8`` beside the driver, and global routing repairs
+       design rules on its own estimates before setup.
+     - fixed for the SRAM inputs, which meet their limits in run 24; open on pad-driven nets, L23
+     - sign-off electrical
+   * - L20
+     - Three boundary-scan register clock pins hung on ``tck`` trunk nets
+       of up to 1,500 um, whose drivers the ECO had already sized up to
+       ``sg13g2_buf_16``, at up to 184.5 ps at the typical corner.
+     - moderate
+     - A clock sink over the slew limit whose driver is already the
+       strongest buffer gets an ``sg13g2_buf_4`` of its own beside it.
+     - fixed, clock pin slews pass in run 24
+     - sign-off clocks
+   * - L21
+     - The boundary-scan mux that drives the ``rx_ready`` pad, pulled
+       towards the TAP, stood 520 um from its register and its pad, and
+       the pin missed its budget by 0.105 ns in run 23.
+     - moderate
+     - The first logic level before each output pad is held beside the pad
+       with the port registers during global placement.
+     - fixed, the rx_ready pin meets its budget in run 24
+     - sign-off slack (output_setup)
+   * - L22
+     - Keep on every flip-flop, which the rtl check needs (L17), also
+       holds registers that synthesis would have merged or removed as
+       unused, and run 24's synthesis has 96,236 logic cells against the
+       sign-off ceiling of 96,000 (94,298 in run 23).
+     - moderate
+     - Keep only the registers that synthesis merged with an equal copy,
+       named after the wires they drive (``flow/synth_keep.tcl``), with
+       ``-nofsm`` as before. A trial synthesis after run 24 came to 95,326
+       logic cells, and the size check and the rtl check's six items passed
+       on its netlist. The layout has not been rebuilt with it.
+     - open, 236 cells over in run 24; fix committed, not yet through
+       the flow
+     - sign-off size
+   * - L23
+     - The rx_clk pad's core-side net runs about 2,000 um, from the pad on
+       the west edge to the early buffer of the ``rx_ready`` register at the
+       north-west corner and to the register and macro tree roots, and
+       reaches 1.278 ns of slew at the slow corner against the pad's
+       1.2 ns. The ECO's extracted-limit repair leaves every net that a pad
+       drives alone, since it was meant to skip only the board side.
+     - moderate
+     - Not yet fixed. A strong buffer beside the pad ahead of the three
+       branches, and the repair limited to the pads' board-side nets.
+     - open, 1.278 ns in run 24
+     - sign-off electrical
+   * - L24
+     - Setup after the slow-corner ECO is repaired only once: the ECO's
+       own view ended at -0.233 ns, and the reroute and the three hold ECOs
+       that follow left -0.264 ns at sign-off, on paths with small gates
+       driving long wires (an ``sg13g2_nand2_2`` into 184 fF in the worst).
+       The clock-pin repair also takes one sink per net, so a second sink
+       over the limit on the same trunk is left for a later stage.
+     - moderate
+     - A second setup ECO at the slow corner after the hold ECOs, and the
+       clock-pin repair taken per sink behind a strongest driver; the
+       latter was tried on run 24's final database, where it gave a second
+       sink on one trunk its own buffer. Neither has been through the flow.
+     - open, setup -0.264 ns in run 24; fix committed, not yet through
+       the flow
+     - sign-off slack, clocks

@@ -210,7 +210,26 @@ of the two periods and have no hold check. In shift, ``clk``, ``rx_clk`` and
 ``ring_clk`` are one tester clock and are timed together, and only the
 crossings with ``tck`` stay bounded. ``rst_n`` is bounded to one core period
 (40 ns in capture, where the pin drives the resets directly), and
-``trst_n`` to one ``tck`` period.
+``trst_n`` to one ``tck`` period. The BIST program copy from ``tck`` into
+``clk`` (``u_tap.program_word`` to ``u_mbist.program_q``) is bounded in every
+mode like the other crossings; up to run 23 func and bist timed it as a
+``clk`` path, which cost 0.377 ns of setup.
+
+The scan enable of every scan flop (``sg13g2_sdfrbpq``) is ``rx_valid``
+gated by test mode, and each mode's case analysis makes it constant: 0 in
+func, bist and capture, 1 in shift. The timer still checks the input that
+the flop does not select, so the constraints cut the scan-data pins
+(``SCD``) of the scan flops in func, bist and capture, and their functional
+data pins (``D``) from the ``rx`` inputs in shift, where the shift hold
+repair had delayed ``rx_first`` on a segment that it shares with the
+functional paths to ``rx_ready`` and ``fb_addr``. ``make check-scan-enable``
+reads each mode's constraints on the final database and fails unless the
+case analysis holds every scan flop's ``SCE`` pin at that constant; it
+fails on ``tests/cases/scan_enable/func_no_case.sdc``, the functional
+constraints without the case analysis, and on the shift constraints
+checked for 0. The layout flow reads the functional constraints with the
+modes left free and keeps the scan-data paths, so their hold is repaired
+at every stage.
 
 7. Flow
 ========
@@ -218,12 +237,13 @@ crossings with ``tck`` stay bounded. ``rst_n`` is bounded to one core period
 OpenROAD-flow-scripts synthesizes the RTL. The project's own Tcl stages then
 run in OpenROAD, each reading the previous stage's database and saving its
 own. A stage reruns when the hash of its inputs changes. The thread count is
-fixed at 8 so that runs repeat exactly.
+fixed at 12 so that runs repeat exactly (8 up to run 23).
 
 =================== ========================== ==============================================
 Stage               Script                     Database
 =================== ========================== ==============================================
-synthesis           ``flow/config.mk``         ``1_synth.v``
+synthesis           ``flow/config.mk``,        ``1_synth.v``
+                    ``flow/synth_keep.tcl``
 floorplan           ``flow/floorplan.tcl``     ``2_1_floorplan.odb``
 pad ring            ``flow/pads.tcl``          ``2_2_pads.odb``
 macros              ``flow/macros.tcl``        ``2_3_macros.odb``
@@ -241,50 +261,55 @@ detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
 extraction          ``flow/extract.tcl``       ``5_2_route_slow.spef`` and one before each ECO
 setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
 hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
-shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb``
+shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb`` at slow,
+                                               ``5_6_eco_shift_fast.odb`` at fast
+second setup ECO    ``flow/eco.tcl``           ``5_7_eco_setup.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ==============================================
 
 The make targets are listed below.
 
-======================== ============================================================================
-Target                   Action
-======================== ============================================================================
-``synth``                synthesis
-``floorplan``            floorplan, pad ring, macros, scan flops and power grid
-``place``                global placement, scan stitching, repair and detailed placement
-``cts``                  clock trees, setup repair at the slow corner, hold repair at the fast corner,
-                         hold repair in shift and capture at both corners
-``grt``                  SRAM-edge diodes, global routing, setup and antenna repair
-``route``                detailed routing and antenna repair
-``eco``                  three extractions and ECOs on the routed database: func at the slow
-                         corner (design rules, setup, hold), func at the fast corner (design
-                         rules, hold), shift at the slow corner (design rules, hold)
-``fill``                 filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
-``gds``                  ``6_final.gds`` with seal ring and fill
-``signoff``              ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
-                         (``+test=bist_power``) as the power workload, the heavier of the two
-``power-decoding``       power and IR drop with decoding (``+test=power``) as the workload
-``timing``               placed timing of every mode at the slow corner
-``check``                constraint checks of every mode, macro legality, supplies
-``early``                ``signoff run signoff/ctcdec.toml --early`` on the placed database
-``check-floorplan``      the placed design against the floorplan and scan targets
-``check-chains``         every scan chain traced from its scan input to its scan output
-``check-ports``          port registers within 400 um of their pads, placed database
-``check-final-ports``    the same on the final database
-``check-top-layer``      no signal wire above Metal5 in the final DEF
-``check-hold-buffers``   hold buffers under 8% of the standard-cell area, final database
-``check-current-density`` supply current density under 70% of the DC limit at 1.25 times the load
-``scan-shift``           shift through all eight chains of the final netlist, Icarus Verilog
-``netlist-bist``         BIST of all ten macros and stuck-bit diagnosis on the final netlist
-``ci-flow``              ``timing``, ``check``, ``early``, ``check-floorplan``, ``check-chains``,
-                         ``check-ports``
-``image``                layout picture of the placed database, ``runs/ctcdec_placed.png``
-``image-final``          layout picture of the final database, ``runs/ctcdec_final.png``
-``bench``                ``signoff run`` of the lock, design and testbench checks
-``test``                 ``bench`` and ``ci-flow``, as CI runs them
-======================== ============================================================================
+========================== ============================================================================
+Target                     Action
+========================== ============================================================================
+``synth``                  synthesis
+``floorplan``              floorplan, pad ring, macros, scan flops and power grid
+``place``                  global placement, scan stitching, repair and detailed placement
+``cts``                    clock trees, setup repair at the slow corner, hold repair at the fast corner,
+                           hold repair in shift and capture at both corners
+``grt``                    SRAM-edge diodes, global routing, design-rule, setup and antenna repair
+``route``                  detailed routing and antenna repair
+``eco``                    five extractions and ECOs on the routed database: func at the slow
+                           corner (design rules, setup, hold), func at the fast corner (design
+                           rules, hold), shift at the slow and at the fast corner (design rules,
+                           hold), and func at the slow corner again (design rules, setup)
+``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+``gds``                    ``6_final.gds`` with seal ring and fill
+``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
+                           (``+test=bist_power``) as the power workload, the heavier of the two
+``power-decoding``         power and IR drop with decoding (``+test=power``) as the workload
+``timing``                 placed timing of every mode at the slow corner
+``check``                  constraint checks of every mode, macro legality, supplies
+``early``                  ``signoff run signoff/ctcdec.toml --early`` on the placed database
+``check-floorplan``        the placed design against the floorplan and scan targets
+``check-chains``           every scan chain traced from its scan input to its scan output
+``check-ports``            port registers within 400 um of their pads, placed database
+``check-final-ports``      the same on the final database
+``check-top-layer``        no signal wire above Metal5 in the final DEF
+``check-hold-buffers``     hold buffers under 8% of the standard-cell area, final database
+``check-scan-enable``      the scan enable constant at every scan flop in each sign-off mode,
+                           under that mode's case analysis, final database
+``check-current-density``  supply current density under 70% of the DC limit at 1.25 times the load
+``scan-shift``             shift through all eight chains of the final netlist, Icarus Verilog
+``netlist-bist``           BIST of all ten macros and stuck-bit diagnosis on the final netlist
+``ci-flow``                ``timing``, ``check``, ``early``, ``check-floorplan``, ``check-chains``,
+                           ``check-ports``
+``image``                  layout picture of the placed database, ``runs/ctcdec_placed.png``
+``image-final``            layout picture of the final database, ``runs/ctcdec_final.png``
+``bench``                  ``signoff run`` of the lock, design and testbench checks
+``test``                   ``bench`` and ``ci-flow``, as CI runs them
+========================== ============================================================================
 
 8. Clock trees and routing
 ==========================
@@ -327,25 +352,40 @@ of Metal2 is reduced by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%,
 because a crowded Metal2 slows detailed routing. The SRAM abstracts carry
 no antenna figures, so a diode (``sg13g2_antennanp``) is placed beside each
 SRAM input and beside each cell input that an SRAM output drives. Setup is
-repaired once more on the global-route parasitics, and antennas are
-repaired with a 30% ratio margin.
+repaired once more on the global-route parasitics, after a design-rule
+repair on the same parasitics, and antennas are repaired with a 30% ratio
+margin. Nets that pass the fanout limit only by their antenna diodes are
+held during every design-rule repair from global routing on, since the
+resizer counts the diodes as loads and sign-off does not.
 
 Detailed routing runs with a fixed seed, followed by antenna repair and
-routing again until ``check_antennas`` finds nothing. Three ECO stages
-follow, each timed under a sign-off mode's own constraints at one corner
-and each after a design-rule repair: func at the slow corner repairs setup
-and hold and sizes up clock drivers whose pins pass 200 ps of slew (150 ps
-at the typical corner), func at the fast corner repairs hold, and shift at
-the slow corner repairs the hold of the scan and rx inputs. Each reads
-parasitics that a session of their own extracted from its input database,
-with the kit's nominal capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one, as sign-off scales it. Extraction and repair stay in
-separate sessions, because extraction drops the router's patches and the
-router then stops on wires that are no longer orthogonal (DRT-1010). Only
-the nets whose pins were added, resized or moved lose their wires and are
-routed again, with every other cell locked during legalization, and the
-antenna check and repair are repeated on the new wires. Plain filler cells close
-the rows, since the decap cells break Metal1 spacing. The GDS is streamed
+routing again until ``check_antennas`` finds nothing. Five ECO stages
+follow, each timed under a sign-off mode's own constraints at one corner:
+func at the slow corner repairs setup and hold, func at the fast corner
+repairs hold, shift at the slow and at the fast corner repair the hold of
+the scan chains and the scan inputs, and func at the slow corner repairs
+setup once more on the extraction of the chip that the hold ECOs left
+(added after run 24, which had the first four). Each reads parasitics that a
+session of their own extracted from its input database, with the kit's
+nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one, as sign-off scales it. Extraction and repair stay in separate
+sessions, because extraction drops the router's patches and the router
+then stops on wires that are no longer orthogonal (DRT-1010).
+
+Each ECO first repairs design rules. The resizer's own repair reads only
+estimated parasitics, which on a routed net can be far from the extracted
+ones: in run 23 the frame buffer's ``A_DIN[13]`` net ran 1,145 um for a
+225 um span around the macro's pin edge and read 0.41 ns of slew estimated
+against 1.72 ns extracted. So every net over its slew or capacitance limit
+in the extracted view gets an ``sg13g2_buf_8`` beside its driver that takes
+all its loads; nets on the pads' board side keep the pads' own limits. At
+the slow corner, a clock pin over 200 ps of slew (150 ps at the typical
+corner) has its driver sized up to ``sg13g2_buf_16``, or, where the driver
+is already that and the sink hangs on a trunk with other loads, gets an
+``sg13g2_buf_4`` of its own beside it, each such sink in turn. Only the nets whose pins were added,
+resized or moved lose their wires and are routed again, with every other
+cell locked during legalization, and the antenna check and repair are
+repeated on the new wires. Plain filler cells close the rows, since the decap cells break Metal1 spacing. The GDS is streamed
 with the kit's layer map, and the seal ring and a tiled metal and active
 fill are added to it.
 
@@ -411,7 +451,7 @@ fast corner hold after the ECO     +0.023 ns
 The layout picture of the final database is ``runs/ctcdec_final.png``.
 
 Run 23 restarts from run 21's detailed routing, with the
-ECO stages and the metal fill described above. Its figures are listed
+ECO stages and the metal fill of that time. Its figures are listed
 below, from its sign-off run and the project's checks.
 
 ================================== ================================
@@ -425,3 +465,26 @@ hold, every mode and corner        met
 antenna violations                 none
 Metal2 density with fill           43.18% (kit's minimum 35%)
 ================================== ================================
+
+Run 24 reruns every stage from synthesis with the flow described above,
+at 12 threads. Its figures are listed below, from its sign-off run and the
+project's checks (run record "Resynthesis, scan-pin constraints and ECO
+design rules").
+
+================================== ================================
+Figure                             Value
+================================== ================================
+logic cells after synthesis        96,236 (buffers and ties aside)
+standard cell area                 2,078,644 um2 (134,877 cells)
+core utilization with macros       63.9%
+hold buffers                       2,083, 1.64% of the cell area
+global routing overflow            none, Metal2 at 44.3%
+detailed routing                   no violation after 7 iterations
+setup, slow corner                 -0.264 ns (105 endpoints)
+hold, every mode and corner        met, +0.046 ns worst
+clock pin slew, typical corner     128.9 ps worst
+antenna violations                 none
+Metal2 density with fill           43.03% (kit's minimum 35%)
+flow run time                      9,329 s, synthesis to GDS
+================================== ================================
+

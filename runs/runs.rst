@@ -38,7 +38,10 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 18  CI, clean clone, commit 7229e93  ci-flow                                                        9 steps passed
 19  CI, clean clone, commit 6424205  ci-flow   -0.570   -2.733   -0.683                  1,874,515  9 steps passed; chains re-stitched, 8 lockups
 20  tree of buf_4/buf_8, no NDR      signoff   -0.557   -146.2   -2.571 0        37,986  2,038,047  First routed chip and its sign-off run
-21  pin-edge budgets, test holds    signoff   -1.064   -282.6   -0.465 0        39,066  2,057,635  First routed chip and its sign-off run
+21  pin-edge budgets, test holds     signoff   -1.064   -282.6   -0.465 0        39,066  2,057,635  First routed chip and its sign-off run
+23  ECOs on extraction, diode nets   signoff   -0.795   -21.76   +0.051                  2,059,571  Routed ECOs, power workloads and metal fill
+24  resynthesis, scan-pin SDC        signoff   -0.264   -9.05    +0.046 0        39,638  2,078,644  Resynthesis, scan-pin constraints and ECO design rules
+25  CI, clean clone, commit debeb23  ci-flow   -0.346   -1.992   -0.672                             9 steps passed; selective keep, chains 1,765
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -125,3 +128,33 @@ hold met, and the kit's density check passes. Its figures are in
 ``runs/signoff.csv``, which its sign-off run wrote with ``--record``. A
 clean clone at commit bf10cd0 passed ``make test`` with an empty HOME
 (9 steps passed, 0 failed, 36 minutes while the flow ran beside it).
+
+Run 24 reruns the whole flow from synthesis at commit c70cab9, with the
+synthesis that keeps every flip-flop and the RTL's state encodings, the
+scan-pin constraints, design-rule repair on the extracted parasitics in
+every ECO, a fourth ECO for shift hold at the fast corner, and the output
+logic held at the pads during placement (run record "Resynthesis, scan-pin
+constraints and ECO design rules"). Its whole sign-off run, with
+``--record``, passed rtl, clocks, antenna, power, IR drop, DRC and LVS, and
+left setup at -0.264 ns, two electrical pins and the logic size 236 cells
+over its ceiling; with its pending rows brought up to date, a second whole
+run on the same GDS gave SIGNOFF OPEN (26 passed). In runs 23 and 24 the TNS column is the sign-off's sum of
+the setup misses, the hold column its worst hold slack of any mode and
+corner, and the area the final database's cell area. A clean clone at
+commit 7207add passed ``make test`` with an empty HOME (9 steps passed,
+0 failed, 38 minutes beside the detailed routing of run 24).
+
+Run 25 is ``make test`` from a clean clone with an empty HOME at commit
+debeb23, which follows run 24 with the selective keep in synthesis, the
+clock-pin repair per sink and the second setup ECO (9 steps passed,
+0 failed, 24 minutes beside run 24's second sign-off run). Its placed
+timing, with ideal clocks and the functional case analysis, and its
+chains:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.346 tns=-1.992 whs=-0.672
+   TIMING mode=shift wns=3.218 tns=0.000 whs=-0.672
+   balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
+   tests: 9 passed, 0 failed
+

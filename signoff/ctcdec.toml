@@ -162,11 +162,10 @@ reason = "in test mode the reset pin bypasses the synchronizers so that the test
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_rx.wr_gray", "u_core.u_rx.hdr_gray", "u_core.u_rx.drops_gray",
-          "u_core.u_rx.wr_bin[5]", "u_core.u_rx.hdr_bin[5]", "u_core.u_rx.drops[15]",
           "u_core.u_decoder.u_sched.rd_gray", "u_core.u_ring.request_toggle",
           "u_core.u_ring.answer_toggle", "u_core.u_ring.core_ready",
           "u_core.u_mbist.u_fb_a.*progress*", "u_core.u_mbist.u_fb_b.*progress*"]
-reason = "Gray-coded frame pointers and drop count (synthesis merges each top Gray bit with the equal binary bit), ring handshake toggles, core ready, BIST progress counts"
+reason = "Gray-coded frame pointers and drop count, ring handshake toggles, core ready, BIST progress counts"
 
 [[crossing]]
 scheme = "qualified"
