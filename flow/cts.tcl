@@ -135,7 +135,9 @@ proc pad_clock_buffer {pad master cell} {
   insert_buffer -buffer_cell $master -net $net -load_pins $loads \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $cell -net_name ${cell}_net
-  [$block findNet ${cell}_net] setSigType CLOCK
+  set load  [lindex $loads 0]
+  set sink  [sta::sta_to_db_inst [get_cells -of_objects $load]]
+  [[$sink findITerm [get_property $load lib_pin_name]] getNet] setSigType CLOCK
   puts "PAD CLOCK BUFFER $pad: [llength $loads] loads behind $cell"
 }
 pad_clock_buffer u_pad_rx_clk sg13g2_buf_16 rx_clk_pad_buf
