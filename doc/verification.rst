@@ -42,9 +42,9 @@ Clock        Period         Note
 ============ ============== ======================================================
 ``clk``      ``+period_ns`` 9.615 ns unless the tool gives another value
 ``rx_clk``   10 ns          every run
-``ring_clk`` 50 ns          in run ``ring`` up to its table loads, and 8.2 ns
-                            elsewhere, which keeps 402 ns between
-                            ``ring_load`` edges
+``ring_clk`` 8.2 ns         which keeps 402 ns between ``ring_load`` edges,
+                            but 50 ns for the first 28 commands of run
+                            ``ring`` and while decoding settles (section 4)
 ``tck``      50 ns          every run
 ============ ============== ======================================================
 
@@ -58,9 +58,9 @@ gate-level runs start from random state.
 
 The west driver launches each byte 4.5 ns after a rising ``rx_clk`` edge. It
 presents a header only when it has seen ``rx_ready`` high after the previous
-edge, and sends the 29 bytes that follow without a gap. It abandons the
-frame in progress when ``rst_n`` falls, as the source would. The time of the
-edge that samples the 30th byte of each frame is kept for the latency figure.
+edge, and sends the 29 bytes that follow without a gap. It abandons the frame in progress when ``rst_n`` falls, as the source
+would. The time of the edge that samples the 30th byte of each frame is kept
+for the latency figure.
 A ``rst_n`` step also empties the driver's queue, because the source is
 reset with the chip.
 
@@ -123,6 +123,28 @@ about 17 s, more than a third of the time allowed for all runs, and the
 ring run covers table writes and read-back. Note that only 3 of the 320
 workload records carry words, because each channel gets 10 frames of an
 utterance.
+
+The same_channel and latency runs write all 308 rows of the 50-word
+lexicon. The other runs that use it write, at each load, only the rows that
+their decoding reads before the next load, by the same rule as the workload
+(113 to 228 writes per load). A whole load takes 126 us of simulated time.
+The generator builds each of these runs once with whole loads to find the
+rows and again with the partial loads, and stops unless every other step and
+every record is the same.
+
+While a run waits for a group of frames to be sent and decoded, and for 400
+cycles after the last record, the ring is idle. The resets, rx_errors, tap,
+release, utterance and history runs then take ``ring_clk`` to 50 ns, because
+its edges at 8.2 ns cost about a quarter of the simulation time. The bist run
+does the same only after its first BIST, because the ``ring_clk`` phase
+decides where the polls that give ``bist_cycles`` fall.
+
+The eleven runs simulate about 4.5 ms together, where whole loads and 81
+commands at 50 ns in the ring run took 5.17 ms. Run one after another from
+the sign-off tool's build, with a layout run on the same machine, they took
+26.5 s together, and the tool's bench check gave no note of its 40 s limit.
+Before the partial loads and the slower idle ring the same check counted
+35 s to 42 s.
 
 Every run ends by reading the counters and comparing them with the model's.
 The runs are listed below. The last column names sections of the ctcdec
@@ -321,10 +343,6 @@ mistaken for passes.
 - ``STATUS.idle`` is read only with the frame buffer empty. With frames
   buffered under ``hold``, the interface reference gives 1 and the model
   gives 0.
-- The eleven bench runs took 42.3 s together in the sign-off tool's bench
-  check of the mutant session (``--only bench,coverage,mutants``), over the
-  40 s that the tool asks for, so a new directed run needs an existing one
-  to be shortened first.
 
 8. Mutants
 ==========

@@ -191,10 +191,6 @@ module ctcdec_tb;
     end
   end
 
-  longint clk_cycles;
-  initial clk_cycles = 0;
-  always @(posedge clk) clk_cycles <= clk_cycles + 1;
-
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -225,40 +225,6 @@ def stream(lexicon, rng, channel, count, words=(1, 3), style=None):
 # Runs
 # ---------------------------------------------------------------------------
 
-class ReadRows(cm.Model):
-    """The reference model, noting every table row that the decoder can
-    read: the 28 trie slots that the lanes fetch for each prefix, both
-    bigram ways of each lookup and the unigram row of each word scored."""
-
-    def __init__(self, tables):
-        super().__init__(tables)
-        self.trie_rows = set()
-        self.bigram_rows = set()
-        self.unigram_rows = set()
-
-    def _candidates(self, state, channel, old, *args):
-        for prefix in old:
-            if prefix is not None:
-                self.trie_rows.update((prefix.start + index) % cm.TRIE_SLOTS
-                                      for index in range(cm.MAX_CHILDREN + 1))
-        return super()._candidates(state, channel, old, *args)
-
-    def term(self, context, backoff, word):
-        self.unigram_rows.add(word)
-        if context is not None:
-            self.bigram_rows.add(cm.bigram_row(context, word))
-        return super().term(context, backoff, word)
-
-    def rows_read(self):
-        tables = self.tables
-        return cm.Tables(
-            [value if slot in self.trie_rows else 0 for slot, value in enumerate(tables.trie)],
-            [value if row in self.bigram_rows else 0 for row, value in enumerate(tables.bigram[0])],
-            [value if row in self.bigram_rows else 0 for row, value in enumerate(tables.bigram[1])],
-            [value if row in self.unigram_rows else 0 for row, value in enumerate(tables.unigram)],
-            tables.root_start)
-
-
 def workload_frames(full, rng):
     per_channel = 10
     streams = [stream(full, rng, channel, per_channel, words=(1, 2))
@@ -386,7 +352,7 @@ POWER_CYCLES = (20480, 20850)
 
 
 def run_bist(small, rng):
-    run = Run("bist", watchdog_us=1500)
+    run = Run("bist", watchdog_us=1300)
     run.note("memory BIST through the TAP, idle and with frames in flight")
     bist_diagnosis(run, expected=0)
     run.load_tables(small.tables, TABLE_SMALL)
@@ -425,6 +391,10 @@ def run_bist(small, rng):
     bist_diagnosis(run)
     run.read_counters()
     bist_program(run, SHORT_PROGRAM, FAILING_PROGRAM)
+
+    # ring_clk slows in settle() only from here, because earlier it would
+    # move the polls that bist_cycles counts
+    run.idle_ring_ns = 50.0
 
     # a passing BIST leaves every table at zero
     run.model.tables.clear()
@@ -501,13 +471,15 @@ def run_bist(small, rng):
     bist_diagnosis(run, BIST_ALL_FAIL)
     run.read_reg(cm.STATUS)
 
-    # Back-to-back runs of {up(w0)}, each started a few clk cycles later
-    # against the mode controller's free-running step count. Every start must
-    # clear the done flag of the run before, so done is seen no earlier than
-    # the program's writes allow.
+    # Back-to-back runs of {up(w0)}, each started 13 clk cycles later than
+    # the one before against the mode controller's free-running step count.
+    # Every start must clear the done flag of the run before, so done is seen
+    # no earlier than the program's writes allow. Steps of 13 cycles (about
+    # 2.5 TCK periods) reach a phase where an early done would show from any
+    # starting time, where steps of 7 missed it from about 30% of them.
     bist_program(run, WRITE_PROGRAM, FAILING_PROGRAM)
     for index in range(5):
-        run.wait_clk(100 + 7 * index)
+        run.wait_clk(100 + 13 * index)
         bist_mode(run, True, start=True)
         run.model.bist()
         bist_wait(run, (WRITE_LEAST_CYCLES, BIST_LIMIT_CYCLES))
@@ -539,7 +511,7 @@ def run_bist_power(small, rng):
 
 
 def run_resets(small, rng):
-    run = Run("resets", watchdog_us=1500)
+    run = Run("resets", watchdog_us=300, idle_ring_ns=50.0)
     run.note("rst_n, trst_n and CORE_RESET each alone in mid-traffic")
     run.load_tables(small.tables, TABLE_SMALL)
     streams = {channel: stream(small, rng, channel, 40, words=(2, 3)) for channel in (0, 1, 2, 3)}
@@ -621,7 +593,7 @@ def run_resets(small, rng):
 
 
 def run_rx_errors(small, rng):
-    run = Run("rx_errors", watchdog_us=1500)
+    run = Run("rx_errors", watchdog_us=300, idle_ring_ns=50.0)
     run.note("malformed frames, full buffer, aborts after publication")
     run.load_tables(small.tables, TABLE_SMALL)
     zero = stream(small, rng, 0, 30, words=(2, 3))
@@ -689,7 +661,7 @@ def run_rx_errors(small, rng):
 
 
 def run_ring(tiny, rng):
-    run = Run("ring", ring_ns=50.0, watchdog_us=2500)
+    run = Run("ring", ring_ns=50.0, watchdog_us=300)
     run.note("registers, counters, table access rules, unknown ops, CLEAR_TABLES")
 
     # reset values and unlisted addresses
@@ -698,14 +670,21 @@ def run_ring(tiny, rng):
         run.read_reg(address)
     run.read_counters()
 
-    # write and read back
-    for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A):
+    def write_and_read(value):
         for address in (cm.CONTROL, cm.LM_SCALE, cm.WORD_PENALTY, cm.PRUNE_THRESHOLD,
                         cm.ROOT_START):
             run.write_reg(address, value)
         for address in (cm.CONTROL, cm.STATUS, cm.LM_SCALE, cm.WORD_PENALTY,
                         cm.PRUNE_THRESHOLD, cm.ROOT_START):
             run.read_reg(address)
+
+    # write and read back
+    write_and_read(0xFFFFFFFF)
+
+    # The rest goes faster, at the ring_clk of the other runs.
+    run.clocks(8.2)
+    for value in (0xA5A5A5A5, 0x5A5A5A5A):
+        write_and_read(value)
     for address in (cm.STATUS, cm.FRAMES, cm.RX_DROPS, cm.ABORTED, 0x06, 0x80, 0xFF):
         run.write_reg(address, 0xFFFFFFFF)
         run.read_reg(address)
@@ -725,9 +704,6 @@ def run_ring(tiny, rng):
     # unknown ops
     for op in range(11, 16):
         run.ring(op, 0x100 + op, 0xDEADBEEF)
-
-    # The tables go in faster, at the ring_clk of the other runs.
-    run.step(OP_CLOCKS, arg=82, arg2=500)
 
     # load the tables row by row
     run.write_reg(cm.CONTROL, 1)
@@ -774,7 +750,7 @@ def run_ring(tiny, rng):
 
 
 def run_tap(small, rng):
-    run = Run("tap", watchdog_us=400)
+    run = Run("tap", watchdog_us=200, idle_ring_ns=50.0)
     run.note("IDCODE, BYPASS, IR capture, SAMPLE/PRELOAD, EXTEST")
 
     # IDCODE after Test-Logic-Reset, then through the IR, with pauses
@@ -848,7 +824,7 @@ def run_tap(small, rng):
 
 
 def run_release(small, rng):
-    run = Run("release", watchdog_us=1500)
+    run = Run("release", watchdog_us=350, idle_ring_ns=50.0)
     run.note("release then the same channel at once, duplicate after a lost parent, "
              "bigram context after an emptying release")
     run.load_tables(small.tables, TABLE_SMALL)
@@ -880,7 +856,7 @@ def run_release(small, rng):
 
 
 def run_utterance(small, rng):
-    run = Run("utterance", watchdog_us=1500)
+    run = Run("utterance", watchdog_us=550, idle_ring_ns=50.0)
     run.note("reset mid-utterance, no trailing space, one-frame utterance, sou restart")
     run.load_tables(small.tables, TABLE_SMALL)
 
@@ -999,7 +975,7 @@ def register_case(small, rng):
 
 
 def run_history(small, rng):
-    run = Run("history", watchdog_us=2000)
+    run = Run("history", watchdog_us=1100, idle_ring_ns=50.0)
     run.note("forced releases, long-lived entries, forced release without a best entry")
     run.load_tables(small.tables, TABLE_SMALL)
 
@@ -1081,6 +1057,24 @@ RUNS = {
 }
 
 
+# Runs whose table loads write only the rows that their decoding reads
+# before the next load, because a whole load of the small lexicon takes
+# 126 us of each run. The same steps and records with whole loads show that
+# no other row matters.
+PARTIAL_LOADS = ("bist", "resets", "rx_errors", "tap", "release", "utterance", "history")
+
+
+def build(name, lexicon, builder):
+    run = builder(lexicon, random.Random(f"{SEED}-{name}"))
+    if name not in PARTIAL_LOADS:
+        return run
+    Run.partial_loads[name] = run.rows_read()
+    partial = builder(lexicon, random.Random(f"{SEED}-{name}"))
+    if partial.steps_without_loads() != run.steps_without_loads() or partial.records != run.records:
+        raise RuntimeError(f"run {name} depends on table rows that it does not load")
+    return partial
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the testbench scenarios")
     parser.add_argument("--out", default=HERE)
@@ -1104,8 +1098,7 @@ def main(argv=None):
     for name, (which, builder) in RUNS.items():
         if args.only and name not in args.only:
             continue
-        rng = random.Random(f"{SEED}-{name}")
-        run = builder(lexicons[which], rng)
+        run = build(name, lexicons[which], builder)
         run.write(args.out, COMMAND)
         print(f"{name:14s} {len(run.steps):5d} steps {run.frames_queued:4d} frames "
               f"{len(run.records):4d} records")

@@ -116,6 +116,50 @@ def encode(op, mode=0, arg=0, arg2=0, payload=b""):
 
 
 # ---------------------------------------------------------------------------
+# Table rows that decoding reads
+# ---------------------------------------------------------------------------
+
+class ReadRows(cm.Model):
+    """The reference model, noting every table row that the decoder can
+    read: the 28 trie slots that the lanes fetch for each prefix, both
+    bigram ways of each lookup and the unigram row of each word scored."""
+
+    def __init__(self, tables=None, load_root=True):
+        super().__init__(tables, load_root)
+        self.forget_rows()
+
+    def forget_rows(self):
+        self.trie_rows = set()
+        self.bigram_rows = set()
+        self.unigram_rows = set()
+
+    def _candidates(self, state, channel, old, *args):
+        for prefix in old:
+            if prefix is not None:
+                self.trie_rows.update((prefix.start + index) % cm.TRIE_SLOTS
+                                      for index in range(cm.MAX_CHILDREN + 1))
+        return super()._candidates(state, channel, old, *args)
+
+    def term(self, context, backoff, word):
+        self.unigram_rows.add(word)
+        if context is not None:
+            self.bigram_rows.add(cm.bigram_row(context, word))
+        return super().term(context, backoff, word)
+
+    def rows_read(self, tables=None):
+        """The given tables, or the model's own, with every row that was not
+        read since forget_rows() set to zero."""
+        if tables is None:
+            tables = self.tables
+        return cm.Tables(
+            [value if slot in self.trie_rows else 0 for slot, value in enumerate(tables.trie)],
+            [value if row in self.bigram_rows else 0 for row, value in enumerate(tables.bigram[0])],
+            [value if row in self.bigram_rows else 0 for row, value in enumerate(tables.bigram[1])],
+            [value if row in self.unigram_rows else 0 for row, value in enumerate(tables.unigram)],
+            tables.root_start)
+
+
+# ---------------------------------------------------------------------------
 # One run: steps for the bench and the expected records
 # ---------------------------------------------------------------------------
 
@@ -124,15 +168,23 @@ class Run:
     state with the reference model. Frames go through the model's receiver
     rules; frames sent inside a reset window are not given to the model."""
 
-    def __init__(self, name, ring_ns=8.2, tck_ns=50.0, watchdog_us=2000):
+    # Tables that each load of a run writes, by run name, in place of the
+    # whole tables that load_tables() is given. None keeps a load whole.
+    partial_loads = {}
+
+    def __init__(self, name, ring_ns=8.2, tck_ns=50.0, watchdog_us=2000, idle_ring_ns=None):
         self.name = name
         self.steps = []
         self.notes = []
         self.records = []
-        self.model = cm.Model(cm.Tables(), load_root=False)
+        self.model = ReadRows(cm.Tables(), load_root=False)
+        self.loads = []
         self.frames_queued = 0
         self.records_expected = 0
         self.loose = False
+        self.ring_ns = ring_ns
+        self.tck_ns = tck_ns
+        self.idle_ring_ns = idle_ring_ns
         self.step(OP_CLOCKS, arg=round(ring_ns * 10), arg2=round(tck_ns * 10),
                   payload=SCENARIO_TAG)
         self.step(OP_WATCHDOG, arg=watchdog_us)
@@ -196,17 +248,51 @@ class Run:
         self.ring(cm.OP_NOP)
 
     def load_tables(self, tables, which, registers=None):
-        """hold, CLEAR_TABLES, the non-zero rows, ROOT_START and registers."""
+        """hold, CLEAR_TABLES, the non-zero rows, ROOT_START and registers.
+        A partial load writes its rows as ring steps, one command each."""
+        self._close_load()
         self.write_reg(cm.CONTROL, 1)
         self.ring(cm.OP_CLEAR_TABLES)
         self.wait_clk(CLEAR_TABLES_CYCLES + 100)
-        for op, address, data in tables.nonzero_writes():
-            self.model.ring(ring_command(op, address, data))
-        self.step(OP_LOAD_TABLES, arg=which)
+        first = len(self.steps)
+        partial = self.partial_loads.get(self.name, [])
+        partial = partial[len(self.loads)] if len(self.loads) < len(partial) else None
+        if partial is None:
+            for op, address, data in tables.nonzero_writes():
+                self.model.ring(ring_command(op, address, data))
+            self.step(OP_LOAD_TABLES, arg=which)
+        else:
+            writes = partial.nonzero_writes()
+            self.note(f"table load {len(self.loads) + 1}: {len(writes)} of "
+                      f"{len(tables.nonzero_writes())} rows, those read before the next load")
+            for op, address, data in writes:
+                self.ring(op, address, data)
+        self.loads.append({"tables": tables, "steps": (first, len(self.steps)), "read": None})
+        self.model.forget_rows()
         self.write_reg(cm.ROOT_START, tables.root_start)
         for address, value in (registers or {}).items():
             self.write_reg(address, value)
         self.write_reg(cm.CONTROL, 0)
+
+    def _close_load(self):
+        if self.loads and self.loads[-1]["read"] is None:
+            self.loads[-1]["read"] = self.model.rows_read(self.loads[-1]["tables"])
+
+    def rows_read(self):
+        """For each table load, its tables with only the rows that decoding
+        read before the next load."""
+        self._close_load()
+        return [load["read"] for load in self.loads]
+
+    def steps_without_loads(self):
+        """The steps with the row writes of every table load taken out."""
+        kept = []
+        start = 0
+        for load in self.loads:
+            first, end = load["steps"]
+            kept += self.steps[start:first]
+            start = end
+        return kept + self.steps[start:]
 
     # frames
 
@@ -277,11 +363,22 @@ class Run:
     def wait_records(self, count=None):
         self.step(OP_WAIT_RECORDS, arg=self.records_expected if count is None else count)
 
+    def clocks(self, ring_ns):
+        self.ring_ns = ring_ns
+        self.step(OP_CLOCKS, arg=round(ring_ns * 10), arg2=round(self.tck_ns * 10))
+
     def settle(self, cycles=400):
-        """All frames sent, all records out, and time for dropped frames."""
+        """All frames sent, all records out, and time for dropped frames.
+        With idle_ring_ns set, ring_clk takes that period meanwhile, because
+        the ring is idle and each ring_clk edge costs simulation time."""
+        ring_ns = self.ring_ns
+        if self.idle_ring_ns is not None:
+            self.clocks(self.idle_ring_ns)
         self.rx_sync()
         self.wait_records()
         self.wait_clk(cycles)
+        if self.idle_ring_ns is not None:
+            self.clocks(ring_ns)
 
     # resets
 

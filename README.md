@@ -162,8 +162,6 @@ The main open items are these:
   the 128-cycle goal, but single frames with many duplicates or pushes take
   up to about 152 cycles.
 - The chip has about three times the plan's cell estimate (32,000 cells).
-- The bench's runs take 42 s in all, over the 40 s past which the sign-off
-  tool warns that gate simulation and mutants run slowly.
 - In run 24 the ECO's clock-pin repair buffered one sink per trunk net
   (finding L24); the worst clock pin passed at 128.9 ps. It now takes each
   sink in turn, and a second setup ECO follows the hold ECOs; neither has
