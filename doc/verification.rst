@@ -343,6 +343,24 @@ mistaken for passes.
 - ``STATUS.idle`` is read only with the frame buffer empty. With frames
   buffered under ``hold``, the interface reference gives 1 and the model
   gives 0.
+- Runs with partial table loads leave the rows that the model never reads
+  at zero, so a fetch that the design makes beyond the model's sees zero
+  rather than table data. The same_channel and latency runs load whole
+  tables, and the ring run reads them back.
+- ``ring_clk`` runs at its 50 ns period for only the first 28 commands of
+  the ring run and for the idle stretches of the other runs. Every other
+  ring command runs at 8.2 ns.
+- Some checks rest on the absolute time at which a step falls: the register
+  write in the utterance run, the read about 1 us after a header in the
+  rx_errors run and the ring command on the first edge. They have not been
+  swept over starting phases. The five back-to-back BIST starts have been
+  swept over 80 phases, but it is not shown that they reach all four values
+  of the mode controller's step count.
+- ``bench_bist_cycles`` depends on where the 8.2 ns ring polls fall, so a
+  change ahead of the first BIST can move it by up to about 42 cycles.
+- The watchdog is a time limit, not a progress check. The workload,
+  same_channel and latency runs keep wide limits (6,000 us for a 1,334 us
+  run, and 1,500 us for 185 us), so a hung mutant costs time there.
 
 8. Mutants
 ==========
