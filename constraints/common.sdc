@@ -40,12 +40,6 @@ set_timing_derate -late  1.05 -net_delay
 set_max_fanout 8 [current_design]
 set_input_transition 0.5 [all_inputs]
 set_load 10.0 [all_outputs]
-# The east outputs drive the 10 pF that the requirements give. The north
-# pins' board load is this chip's own figure: tdo's tri-state pad
-# (sg13g2_IOPadTriOut30mA) is characterized up to 10 pF at its pin, of
-# which its own pin takes 0.345 pF, so tdo is specified for 9.6 pF on the
-# board (interface reference, section 1).
-set_load 9.6 [get_ports tdo]
 
 # ---------------------------------------------------------------------------
 # Port budgets

@@ -18,12 +18,8 @@ frames into words are in the specification, section 6.
 All signal pins are listed below. Inputs use ``sg13g2_IOPadIn``. The ``tx_*``
 and ``rx_ready`` outputs use ``sg13g2_IOPadOut30mA``, ``ring_dout`` uses
 ``sg13g2_IOPadOut4mA`` and ``tdo`` uses ``sg13g2_IOPadTriOut30mA``. The
-30 mA pad on ``tdo`` is needed to drive its board load within the
+30 mA pad on ``tdo`` is needed to drive the 10 pF board load within the
 half TCK period that follows the falling edge which launches it.
-
-Every output is specified for 10 pF of board load but ``tdo``, which is
-specified for 9.6 pF: the kit characterizes its tri-state pad up to 10 pF
-at the pin, and the pad's own pin takes 0.345 pF of that.
 
 ===== ================ === ======== ==================================================
 Side  Pin              Dir Clock    Function
