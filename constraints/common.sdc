@@ -207,12 +207,5 @@ if {[llength $scan_flops] > 0} {
     set scan_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
     set_multicycle_path -setup 2 -end -to $scan_data
     set_multicycle_path -hold 1 -end -to $scan_data
-    # The chain heads' SCD pins take the rx inputs straight from their
-    # pads. From rx_clk to clk the crossing bound of one period would
-    # outrank the multicycle above, and the west pad to the head flop of
-    # chain 4 missed it by 0.051 ns in run 24, on a path that captures
-    # nothing here. These paths take the same two periods as the other
-    # scan-data paths; their hold check stays as it is.
-    set_max_delay -ignore_clock_latency -from $rx_inputs -to $scan_data [expr {2 * $period(clk)}]
   }
 }

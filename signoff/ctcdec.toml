@@ -192,7 +192,7 @@ reason = "diagnosis of the rx_clk engine, taken into clk only after its synchron
 
 [[crossing]]
 scheme = "static"
-from   = ["u_core.u_mbist.*diag*", "u_core.u_mbist.bist_done", "u_core.u_mbist.pass",
+from   = ["u_core.u_mbist.*diag*", "u_core.u_mbist.done", "u_core.u_mbist.pass",
           "u_core.u_mbist.g_sp[*].u_port.fail*"]
 to     = ["u_core.u_tap.dr"]
 reason = "BIST diagnosis, captured through the TAP only after BIST has finished"
