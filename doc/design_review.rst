@@ -398,8 +398,9 @@ called for a change of the RTL.
        scan data. The shift hold repair on the shared ``rx_first`` net costs
        the functional setup of ``rx_ready`` and ``fb_addr``.
      - moderate
-     - A false path to the scan flops' scan-data pins in func, bist and
-       capture, and from the rx inputs to their functional data pins in
+     - A multicycle path of two periods to the scan flops' scan-data pins
+       in func, bist and capture, with the hold at the capture end, and a
+       false path from the rx inputs to their functional data pins in
        shift. ``make check-scan-enable`` shows that each mode's case
        analysis holds every scan flop's scan enable at the constant that
        the exception assumes, and fails without the case analysis.
@@ -424,7 +425,7 @@ called for a change of the RTL.
      - Each ECO buffers every net over its limit in the extracted view with
        an ``sg13g2_buf_8`` beside the driver, and global routing repairs
        design rules on its own estimates before setup.
-     - fixed for the SRAM inputs, which meet their limits in run 24; open on pad-driven nets, L23
+     - fixed, the SRAM inputs meet their limits in run 24 and the pad-driven rx_clk net in run 26 (L23)
      - sign-off electrical
    * - L20
      - Three boundary-scan register clock pins hung on ``tck`` trunk nets
@@ -454,9 +455,8 @@ called for a change of the RTL.
        named after the wires they drive (``flow/synth_keep.tcl``), with
        ``-nofsm`` as before. A trial synthesis after run 24 came to 95,326
        logic cells, and the size check and the rtl check's six items passed
-       on its netlist. The layout has not been rebuilt with it.
-     - open, 236 cells over in run 24; fix committed, not yet through
-       the flow
+       on its netlist.
+     - fixed, the size check passes in run 26
      - sign-off size
    * - L23
      - The rx_clk pad's core-side net runs about 2,000 um, from the pad on
@@ -466,9 +466,9 @@ called for a change of the RTL.
        1.2 ns. The ECO's extracted-limit repair leaves every net that a pad
        drives alone, since it was meant to skip only the board side.
      - moderate
-     - Not yet fixed. A strong buffer beside the pad ahead of the three
-       branches, and the repair limited to the pads' board-side nets.
-     - open, 1.278 ns in run 24
+     - An ``sg13g2_buf_16`` at the core edge beside the pad takes the three
+       branches, placed with the clock trees.
+     - fixed, no core-side pad net over its slew limit in run 26
      - sign-off electrical
    * - L24
      - Setup after the slow-corner ECO is repaired only once: the ECO's
@@ -481,7 +481,39 @@ called for a change of the RTL.
      - A second setup ECO at the slow corner after the hold ECOs, and the
        clock-pin repair taken per sink behind a strongest driver; the
        latter was tried on run 24's final database, where it gave a second
-       sink on one trunk its own buffer. Neither has been through the flow.
-     - open, setup -0.264 ns in run 24; fix committed, not yet through
-       the flow
+       sink on one trunk its own buffer. In run 26 the second setup ECO
+       stopped in the resizer's buffering move (RSZ-0074), which had
+       inserted no buffer in the first ECO either, and it was taken out.
+     - open, clock-pin repair per sink in the flow since run 26; second
+       setup pass removed
      - sign-off slack, clocks
+   * - L25
+     - The write-back to scheduler paths miss setup by up to 1.279 ns in
+       run 26. The ``new_bank[1]`` register reaches the scheduler through
+       five placement buffers of its fanout tree (1.9 ns), and the launch
+       and capture leaves sit 3.10 ns and 2.38 ns down a 14-level clk
+       tree, so the 5% derates on the unshared branches take about 0.6 ns.
+       Sizing on the routed chip ends near -1.1 ns, in the flow and in a
+       trial that first sized 106 slow buffers.
+     - serious
+     - Not yet fixed. A copy of the bank-select register on the
+       scheduler's side, or placement that keeps the two units together,
+       and a clock tree with less insertion delay.
+     - open, -1.279 ns in run 26
+     - sign-off slack
+   * - L26
+     - The ECOs repair hold in func and shift only. In run 26 a limit
+       buffer on a scan-out path sped it up, and capture misses hold by
+       0.047 ns at the fast corner at the ``tx_data[3]`` pin.
+     - minor
+     - Not yet fixed. A capture-mode hold ECO at the fast corner.
+     - open, -0.047 ns in run 26
+     - sign-off slack (output_hold)
+   * - L27
+     - The ECO's clock-pin repair reads only flop clock pins (``CLK``).
+       The enable of the lockup latch ``scan_chain3_lockup0`` (``GATE_N``)
+       reads 164.8 ps at the typical corner in run 26, against 150 ps.
+     - minor
+     - Not yet fixed. The latch enable pins in the same repair.
+     - open, 164.8 ps in run 26
+     - sign-off clocks

@@ -263,7 +263,6 @@ setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
 hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
 shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb`` at slow,
                                                ``5_6_eco_shift_fast.odb`` at fast
-second setup ECO    ``flow/eco.tcl``           ``5_7_eco_setup.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ==============================================
@@ -280,10 +279,10 @@ Target                     Action
                            hold repair in shift and capture at both corners
 ``grt``                    SRAM-edge diodes, global routing, design-rule, setup and antenna repair
 ``route``                  detailed routing and antenna repair
-``eco``                    five extractions and ECOs on the routed database: func at the slow
+``eco``                    four extractions and ECOs on the routed database: func at the slow
                            corner (design rules, setup, hold), func at the fast corner (design
-                           rules, hold), shift at the slow and at the fast corner (design rules,
-                           hold), and func at the slow corner again (design rules, setup)
+                           rules, hold), and shift at the slow and at the fast corner (design
+                           rules, hold)
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
 ``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
@@ -331,7 +330,11 @@ buffers of their own. The two ``tdo`` registers are clocked from an
 inverter on the ``tck`` pad's net, ahead of the tree, and the ``rx_ready``
 register from a buffer on the ``rx_clk`` pad's net, because their pads
 take most of the output budget into the 10 pF board load. Both are listed
-as timing offsets in the sign-off configuration.
+as timing offsets in the sign-off configuration. The ``rx_clk`` pad then
+drives only an ``sg13g2_buf_16`` at the core edge beside it, which takes
+the early buffer and both tree roots. Before run 26 the pad itself drove
+about 2,000 um of wire to them and reached 1.278 ns of slew against its
+1.2 ns limit.
 
 Repair runs in sessions that each load one corner, because with both
 loaded the forwarded ``tx_clk`` takes the slow corner's latency at the
@@ -359,13 +362,12 @@ held during every design-rule repair from global routing on, since the
 resizer counts the diodes as loads and sign-off does not.
 
 Detailed routing runs with a fixed seed, followed by antenna repair and
-routing again until ``check_antennas`` finds nothing. Five ECO stages
+routing again until ``check_antennas`` finds nothing. Four ECO stages
 follow, each timed under a sign-off mode's own constraints at one corner:
 func at the slow corner repairs setup and hold, func at the fast corner
-repairs hold, shift at the slow and at the fast corner repair the hold of
-the scan chains and the scan inputs, and func at the slow corner repairs
-setup once more on the extraction of the chip that the hold ECOs left
-(added after run 24, which had the first four). Each reads parasitics that a
+repairs hold, and shift at the slow and at the fast corner repair the hold
+of the scan chains and the scan inputs. A second setup ECO after the hold
+ECOs stopped in the resizer in run 26 (RSZ-0074) and was taken out. Each reads parasitics that a
 session of their own extracted from its input database, with the kit's
 nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as sign-off scales it. Extraction and repair stay in separate
@@ -486,5 +488,29 @@ clock pin slew, typical corner     128.9 ps worst
 antenna violations                 none
 Metal2 density with fill           43.03% (kit's minimum 35%)
 flow run time                      9,329 s, synthesis to GDS
+================================== ================================
+
+Run 26 reruns every stage from synthesis with the selective keep, the
+rx_clk pad buffer and the clock-pin repair per sink. Its figures are
+listed below, from its sign-off run and the project's checks (run record
+"Selective keep, rx_clk pad buffer and ECO limits").
+
+================================== ================================
+Figure                             Value
+================================== ================================
+logic cells after synthesis        95,326 (buffers and ties aside)
+standard cell area                 2,061,616 um2 (133,649 cells)
+core utilization with macros       63.6%
+hold buffers                       1,928, 1.53% of the cell area
+global routing overflow            none, Metal2 at 44.4%
+detailed routing                   no violation after 5 iterations
+setup, slow corner                 -1.279 ns (141 endpoints)
+hold, every mode and corner        -0.047 ns in capture at the fast
+                                   corner (one pin), met elsewhere
+clock pin slew, typical corner     164.8 ps (one lockup latch)
+antenna violations                 none
+Metal2 density with fill           43.05% (kit's minimum 35%)
+flow run time                      about 10,600 s, synthesis to GDS,
+                                   without the stopped stage 5_7
 ================================== ================================
 

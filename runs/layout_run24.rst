@@ -120,9 +120,10 @@ and the pin missed by 0.105 ns.
 3. Run 24
 =========
 
-Run 24 is the whole flow from synthesis at commit c70cab9 (with the
-stage inputs of that commit; later commits change only the checks'
-scripts, the sign-off configuration and documents), 12 threads. The stage
+Run 24 is the whole flow from synthesis, 12 threads, built from a tree
+that holds the flow of commit 39d45de without the selective keep, the
+per-sink clock-pin repair, the second setup ECO, the rx_clk pad buffer and
+the scan-data bound (that tree is not kept in the history). The stage
 times and the flow's own figures are listed below.
 
 =================================== ==========================================

@@ -41,7 +41,10 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 21  pin-edge budgets, test holds     signoff   -1.064   -282.6   -0.465 0        39,066  2,057,635  First routed chip and its sign-off run
 23  ECOs on extraction, diode nets   signoff   -0.795   -21.76   +0.051                  2,059,571  Routed ECOs, power workloads and metal fill
 24  resynthesis, scan-pin SDC        signoff   -0.264   -9.05    +0.046 0        39,638  2,078,644  Resynthesis, scan-pin constraints and ECO design rules
-25  CI, clean clone, commit debeb23  ci-flow   -0.346   -1.992   -0.672                             9 steps passed; selective keep, chains 1,765
+25  CI, clean clone, selective keep ci-flow   -0.346   -1.992   -0.672                             9 steps passed; selective keep, chains 1,765
+26  selective keep, rx_clk pad buf  signoff   -1.279   -54.2    -0.047 0        39,686  2,061,616  Selective keep, rx_clk pad buffer and ECO limits
+27  CI, clean clone, commit 11247fb  ci-flow                                                        sdc fails on tdo at 9.6 pF
+28  CI, clean clone, commit 2939153  ci-flow   -0.095   -0.348   -0.683                             9 steps passed; chains 1,765
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -129,7 +132,7 @@ hold met, and the kit's density check passes. Its figures are in
 clean clone at commit bf10cd0 passed ``make test`` with an empty HOME
 (9 steps passed, 0 failed, 36 minutes while the flow ran beside it).
 
-Run 24 reruns the whole flow from synthesis at commit c70cab9, with the
+Run 24 reruns the whole flow from synthesis, with the
 synthesis that keeps every flip-flop and the RTL's state encodings, the
 scan-pin constraints, design-rule repair on the extracted parasitics in
 every ECO, a fourth ECO for shift hold at the fast corner, and the output
@@ -138,15 +141,20 @@ constraints and ECO design rules"). Its whole sign-off run, with
 ``--record``, passed rtl, clocks, antenna, power, IR drop, DRC and LVS, and
 left setup at -0.264 ns, two electrical pins and the logic size 236 cells
 over its ceiling; with its pending rows brought up to date, a second whole
-run on the same GDS gave SIGNOFF OPEN (26 passed). In runs 23 and 24 the TNS column is the sign-off's sum of
+run on the same GDS gave SIGNOFF OPEN (26 passed). Run 24 was built from
+a tree that holds the flow of commit 39d45de without the selective keep,
+the per-sink clock-pin repair, the second setup ECO, the rx_clk pad
+buffer and the scan-data bound; that tree is not kept in the history. In runs 23 to 26 the TNS column is the sign-off's sum of
 the setup misses, the hold column its worst hold slack of any mode and
-corner, and the area the final database's cell area. A clean clone at
-commit 7207add passed ``make test`` with an empty HOME (9 steps passed,
-0 failed, 38 minutes beside the detailed routing of run 24).
+corner, and the area the final database's cell area. A clean clone of
+the tree of run 24 with its check scripts passed ``make test`` with an
+empty HOME (9 steps passed, 0 failed, 38 minutes beside the detailed
+routing of run 24).
 
-Run 25 is ``make test`` from a clean clone with an empty HOME at commit
-debeb23, which follows run 24 with the selective keep in synthesis, the
-clock-pin repair per sink and the second setup ECO (9 steps passed,
+Run 25 is ``make test`` from a clean clone with an empty HOME of a tree
+that follows run 24 with the selective keep in synthesis, the clock-pin
+repair per sink and the second setup ECO, the flow of commit 39d45de
+without the rx_clk pad buffer and the scan-data bound (9 steps passed,
 0 failed, 24 minutes beside run 24's second sign-off run). Its placed
 timing, with ideal clocks and the functional case analysis, and its
 chains:
@@ -158,3 +166,26 @@ chains:
    balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
    tests: 9 passed, 0 failed
 
+Run 26 reruns the whole flow from synthesis with the selective keep, the
+rx_clk pad buffer and the per-sink clock-pin repair (run record
+"Selective keep, rx_clk pad buffer and ECO limits"). Its sign-off run with
+``--record`` wrote its row of ``runs/signoff.csv``. Run 27, ``make test``
+from a clean clone with an empty HOME at commit 11247fb, failed in the
+sign-off tool's early run on the placed design:
+
+.. code-block:: text
+
+   FAIL  sdc          37 of 41 items passed, 139 s
+         fail load/func: tdo: 9600 fF (above 0 and at least 10000)
+
+The specification's load limit asks for 10 pF on every output, so tdo's
+board load went back to 10 pF. Run 28, the same at commit 2939153, passed
+(9 steps passed, 0 failed, 62 minutes beside run 26's sign-off runs):
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.095 tns=-0.348 whs=-0.683
+   TIMING mode=shift wns=3.227 tns=0.000 whs=-0.683
+   balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
+   ci-flow: passed in 2330 s
+   tests: 9 passed, 0 failed

@@ -17,12 +17,18 @@ GDS with seal ring and fill, and then through the whole sign-off run
 (`make signoff`). Runs 21 to 23 reworked the ECOs, the power workloads and
 the metal fill. Run 24 reran the whole flow from a new synthesis, with the
 scan-pin constraints, design-rule repair on the extracted parasitics and
-the output logic held at the pads. Its whole sign-off run gives SIGNOFF
-OPEN: every miss is on the pending list, and the rtl, clocks, crossings,
-antenna, power, IR drop, DRC and LVS checks pass. It still misses setup by 0.264 ns at the slow corner, the slew of the rx_clk
-pad's output and the tdo pad's load, and the logic size ceiling by 236
-cells. `signoff/pending` lists every open item with its figure, and
-`runs/layout_run24.rst` records the run. The RTL is frozen (see below).
+the output logic held at the pads. Run 26 reran it again with the selective
+keep in synthesis and a buffer beside the rx_clk pad. Its sign-off passes
+the size, rtl, crossings, antenna, power, IR drop, DRC and LVS checks,
+and its recorded whole run gave SIGNOFF FAIL on a stale pending row, two
+crossing entries and an exception without a reason, all three mended in
+the configuration and constraints after it, and on one clock pin now on
+the pending list. It misses setup by 1.279 ns at the slow corner (the ECOs
+repaired run 24's layout to -0.264 ns, but not this one), capture-mode hold
+by 0.047 ns at one scan-out pin, one lockup latch's clock slew and the tdo
+pad's load, and a supply rail passes 70% of its DC current limit.
+`signoff/pending` lists every open item with its figure, and
+`runs/layout_run26.rst` records the run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -30,9 +36,9 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 24 the
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 26 the
 latest, a whole flow from synthesis whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run24.rst`).
+`runs/signoff.csv` (`runs/layout_run26.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -42,27 +48,27 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 24 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,777 flops each (14,216), all pass | `make scan-shift`, run 24 |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 26 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,765 flops each (14,120), all pass | `make scan-shift`, run 26 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup, every mode, routed, slow corner             | met            | -0.264 ns (105 endpoints; u_writeback.index to beam_floor); rx_ready pin met | sign-off slack, run 24 |
-| Hold, every mode, routed                           | met            | met in every mode at every corner (+0.046 ns worst) | sign-off slack, run 24 |
-| Clock pin slew, typical corner                     | 150 ps         | 128.9 ps worst (u_bsr.cells[7]) | sign-off clocks, run 24 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 24 |
-| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 96,236 (94,298 in run 23) | sign-off size, run 24 |
-| Power, heavier load (BIST of all ten macros)       | none           | 116.26 mW; decoding 99.68 mW  | sign-off power and `make power-decoding`, run 24 |
-| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.96% (decoding) | sign-off ir and `make power-decoding`, run 24 |
-| Current density                                    | under 70% of DC limit | 68.6% worst (VDD Metal1, BIST at 1.25 times; 65.1% in run 23) | `make check-current-density`, run 24 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 24          |
-| Hold buffers                                       | under 8% of cell area | 1.64%                   | `make check-hold-buffers`, run 24 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 24 |
-| Detailed routing                                   | no violation   | none after 7 iterations, no antenna violation | `make route`, run 24 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,188,570 segments) | `make check-top-layer`, run 24 |
-| Global routing overflow                            | none           | none (Metal2 44% of capacity)  | `make grt`, run 24            |
-| DRC, the kit's main deck with density rules        | no marker      | none (591 rules); Metal2 43.03% global | sign-off drc and `make density`, run 24 |
-| Longest scan chain over shortest                   | within 2%      | 1,777 over 1,777 flops (0.00%), 9 lockup latches | `make check-chains` in CI, commit 7207add |
-| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 24     |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | sign-off mutants, run 24      |
+| Setup, every mode, routed, slow corner             | met            | -1.279 ns (141 endpoints; u_writeback.new_bank[1] to u_sched.fill_named[31]); -0.264 ns in run 24 | sign-off slack, run 26 |
+| Hold, every mode, routed                           | met            | -0.047 ns in capture at the fast corner at the tx_data[3] pin; met elsewhere | sign-off slack, run 26 |
+| Clock pin slew, typical corner                     | 150 ps         | 164.8 ps worst (scan_chain3_lockup0 enable); 128.9 ps in run 24 | sign-off clocks, run 26 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 26 |
+| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 95,326 (96,236 in run 24) | sign-off size, run 26 |
+| Power, heavier load (BIST of all ten macros)       | none           | 115.5 mW; decoding 98.83 mW   | sign-off power and `make power-decoding`, run 26 |
+| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.96% (decoding) | sign-off ir and `make power-decoding`, run 26 |
+| Current density                                    | under 70% of DC limit | 74.6% worst (VDD Metal1 by the east core edge, BIST at 1.25 times; 68.6% in run 24) | `make check-current-density`, run 26 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 26          |
+| Hold buffers                                       | under 8% of cell area | 1.53%                   | `make check-hold-buffers`, run 26 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 26 |
+| Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 26 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,198,577 segments) | `make check-top-layer`, run 26 |
+| Global routing overflow                            | none           | none (Metal2 44.4% of capacity) | `make grt`, run 26            |
+| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.05% global     | sign-off drc and `make density`, run 26 |
+| Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 28 |
+| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 26     |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | sign-off mutants, run 26      |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops (the
 sign-off tool's size check passes at a ceiling of 96,000), against the
@@ -70,14 +76,14 @@ plan's estimate of 32,000 cells, so the core is 2,302 um and the die
 3,012.5 um square at 53% starting utilization ("Die and core from the first
 full synthesis" and "Size at the first synthesis" in `runs/`). The placed
 standard cells cover 59.5% of the core with the macros. Since run 24,
-synthesis keeps the RTL's state encodings and the registers that it had
-merged with an equal copy, which the rtl check needs. Run 24 kept every
-flip-flop and held 96,236 logic cells and 14,670 registers, 236 cells over
-the ceiling; the selective keep committed after it came to 95,326 cells in
-a trial synthesis that passed the size and rtl checks (design review,
-finding L22). The layout of run 24 was built at commit c70cab9; at later
-commits, which also add a second setup ECO and change the clock-pin
-repair (finding L24), `make` reruns the flow from synthesis.
+synthesis keeps the RTL's state encodings, which the rtl check needs. Run 24
+kept every flip-flop and held 96,236 logic cells, 236 over the ceiling.
+Since run 26 synthesis keeps only the registers that it had merged with an
+equal copy (design review, finding L22), and the size and rtl checks pass.
+Run 26's layout was built with the flow's constraints of commit cf5dc95,
+which gave tdo 9.6 pF of board load and bounded the rx inputs to the
+scan-data pins; both were taken back before its sign-off, so at later
+commits `make` reruns the flow from global placement.
 
 ## RTL freeze
 
@@ -104,8 +110,10 @@ with its checks: timing with every constraint matched, the design checks
 (macros legal, every supply pin connected), the sign-off tool's early run
 on the placed database, the floorplan check, the chain trace and the
 port-register check, and last a four-state reset simulation of the
-synthesized netlist in Icarus Verilog (`make four-state`). It took 24
-minutes from a clean clone with an empty HOME (run 25 in `runs/runs.rst`).
+synthesized netlist in Icarus Verilog (`make four-state`). It took 62
+minutes from a clean clone with an empty HOME while two sign-off runs
+shared the machine, and 24 minutes beside a lighter load (runs 28 and 25
+in `runs/runs.rst`).
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
@@ -140,32 +148,32 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 24 misses setup by 0.264 ns at the slow corner (105 endpoints), on
-  write-back paths where small gates drive long wires; the flow repairs
-  setup once, before the three hold ECOs (design review, finding L24).
-- The rx_clk pad's output net spans about 2,000 um to the early
-  `rx_ready` clock buffer and the two tree roots, and reaches 1.278 ns of
-  slew against the pad's 1.2 ns (finding L23). The tdo pad's load, 10 pF
-  and its wire, lies beyond the 10 pF end of the tables of every tri-state
-  pad of the kit.
-- Keeping every flip-flop for the rtl check put run 24's synthesis 236
-  logic cells over the sign-off ceiling of 96,000 (finding L22). The
-  selective keep that replaces it passed both checks in a trial synthesis
-  but has not yet been through the flow.
-- The worst supply current density, a VDD Metal1 rail at 68.6% of the DC
-  limit at 1.25 times the BIST currents, passes with little margin against
-  the 70% target (65.1% in run 23).
+- Run 26 misses setup by 1.279 ns at the slow corner (141 endpoints), on
+  write-back to scheduler paths. The bank-select register reaches the
+  scheduler through five placement buffers of its fanout tree, and the
+  launch and capture leaves lie 3.10 ns and 2.38 ns down the clk tree, so
+  the derates on the unshared branches take about 0.6 ns. Sizing on the
+  routed chip ends near -1.1 ns, and the resizer cannot buffer there
+  (design review, finding L25). Run 24's layout, from the synthesis that
+  kept every flip-flop, reached -0.264 ns.
+- The ECOs repair hold in func and shift only, and capture misses hold by
+  0.047 ns at the fast corner at the `tx_data[3]` pin (finding L26).
+- The enable of one lockup latch reads 164.8 ps of clock slew at the
+  typical corner, against 150 ps, because the ECO's clock-pin repair reads
+  flop clock pins only (finding L27).
+- The tdo pad's load, the 10 pF that the specification asks of every
+  output and the pad's own pin, lies beyond the 10 pF end of the tables of
+  every tri-state pad of the kit.
+- The worst supply current density, a VDD Metal1 rail by the core's east
+  edge, is 74.6% of the DC limit at 1.25 times the BIST currents, against
+  the 70% target (68.6% in run 24).
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
-  as wires above Metal5 (a `tool:` row). `make check-top-layer` stands in
-  and finds no signal wire above Metal5.
+  as wires above Metal5 (a `tool:` row, tried again in run 26).
+  `make check-top-layer` stands in and finds no signal wire above Metal5.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
   up to about 152 cycles.
 - The chip has about three times the plan's cell estimate (32,000 cells).
-- In run 24 the ECO's clock-pin repair buffered one sink per trunk net
-  (finding L24); the worst clock pin passed at 128.9 ps. It now takes each
-  sink in turn, and a second setup ECO follows the hold ECOs; neither has
-  been through the flow yet.
 - The decoder RTL does not elaborate in Icarus Verilog (arrays of packed
   structures and loop-indexed selects), so the four-state reset simulation
   runs on the synthesized netlist.
