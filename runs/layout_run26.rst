@@ -117,7 +117,9 @@ buffers of drive 1, 2 and 4 that had more than 0.4 ns of slew on a failing
 path up to ``sg13g2_buf_8`` (-1.862 to -1.591 ns, TNS -462.0 to
 -276.6 ns) and then ran the resizer with buffer removal among its moves.
 It ended at -1.118 ns in its own view, with no buffer removed, which is no
-better than stage 5_3 alone. ``remove_buffers`` on the chains stopped on
+better than stage 5_3 alone. That view was on wire-load parasitics, since
+rerouting the sized nets globally dropped the extracted ones
+(``EST-0027``), so the figure is only a rough guide. ``remove_buffers`` on the chains stopped on
 the incremental global route (``GRT-0703``), and the resizer's buffer
 removal on the sized nets stopped with ``RSZ-0074`` until they were routed
 again globally. The trial script was not kept.
