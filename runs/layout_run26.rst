@@ -163,9 +163,28 @@ done register ``u_core.u_mbist.done``, and the crossing entry follows it
 (commit 2939153). The size row went, and rows for the clock pin and the
 current density were added to the pending list.
 
-A second whole run on the same GDS, with the mended configuration and
-constraints and the pending list brought up to date, was started before
-run A ended and had not finished when these records were written.
+A second whole run on the same GDS (run B), with the mended
+configuration and constraints and the pending list brought up to date,
+was started while run A and ``make power-decoding`` were still running.
+The kernel stopped its main process for want of memory (``Out of memory:
+Killed process ... (python3) ... anon-rss:16744476kB``) after 23 checks,
+before rtl, routing, ir, drc, lvs and goals had reported. Of those 23, none
+failed: size, crossings and exceptions passed, and clocks, slack and
+electrical were open on their pending rows.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  crossings    17 of 17 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       52 of 56 items passed
+   OPEN  slack        74 of 78 items passed
+   OPEN  electrical   25 of 37 items passed
+
+Run A had passed rtl, ir, drc, lvs and goals on the same netlist and GDS, and
+left routing open on its ``tool:`` row; the changes after run A touch
+none of their inputs. So every check has passed or is open on a pending
+row in one of the two runs, but no single run printed SIGNOFF OPEN.
 
 The figures of both runs and of the project's own checks are listed
 below, against run 24.

@@ -23,7 +23,10 @@ the size, rtl, crossings, antenna, power, IR drop, DRC and LVS checks,
 and its recorded whole run gave SIGNOFF FAIL on a stale pending row, two
 crossing entries and an exception without a reason, all three mended in
 the configuration and constraints after it, and on one clock pin now on
-the pending list. It misses setup by 1.279 ns at the slow corner (the ECOs
+the pending list. A second whole run with those mends passed or left open
+on the pending list each of the 23 checks that it reached before it was
+stopped for want of memory; the other six had passed or were open in the
+first run, so no single run has printed SIGNOFF OPEN. It misses setup by 1.279 ns at the slow corner (the ECOs
 repaired run 24's layout to -0.264 ns, but not this one), capture-mode hold
 by 0.047 ns at one scan-out pin, one lockup latch's clock slew and the tdo
 pad's load, and a supply rail passes 70% of its DC current limit.
