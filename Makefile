@@ -154,9 +154,13 @@ eco: route
 	  STAGE=5_5_eco_shift CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/5_5_eco_shift_fast.spef)
 	$(call run_stage,5_6_eco_shift_fast,$(BUILD)/5_6_extract.hash $(ECO_INPUTS) constraints/shift.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
 	  ECO_CORNER=fast ECO_MODE=shift ECO_FROM=5_5_eco_shift ECO_TO=5_6_eco_shift_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_6_eco_shift_fast.odb)
+	$(call run_stage,5_7_extract,$(BUILD)/5_6_eco_shift_fast.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_6_eco_shift_fast CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/5_6_eco_shift_fast_fast.spef)
+	$(call run_stage,5_7_eco_capture_fast,$(BUILD)/5_7_extract.hash $(ECO_INPUTS) constraints/capture.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  ECO_CORNER=fast ECO_MODE=capture ECO_FROM=5_6_eco_shift_fast ECO_TO=5_7_eco_capture_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_7_eco_capture_fast.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_6_eco_shift_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_7_eco_capture_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill

@@ -76,7 +76,9 @@ proc clock_pin_slew_repair {limit} {
   set resized 0
   set buffered 0
   set done [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  # Flop clock pins and the lockup latches' enables (GATE_N): in run 26 the
+  # enable of scan_chain3_lockup0 read 164.8 ps at the typical corner.
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */GATE_N]] {
     set rise [get_property $pin slew_max_rise]
     set fall [get_property $pin slew_max_fall]
     if {$rise eq "" || $fall eq ""} continue

@@ -25,7 +25,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+# The TopMetal1 straps carry the via stacks that feed the Metal1 rails, so
+# their pitch sets the length of rail that each stack feeds. At 75.6 um a
+# VDD rail by the east core edge carried 74.6% of Metal1's DC limit at
+# 1.25 times the BIST currents in run 26, against 70%; 63.0 um shortens
+# every rail segment by a sixth.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 63.0 -offset 13.6 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring

@@ -105,6 +105,7 @@ module beam_writeback
     logic       empty;
     logic [1:0] old_bank;
     logic [1:0] new_bank;
+    logic [1:0] count_bank;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,12 +114,14 @@ module beam_writeback
             empty <= 1'b0;
             old_bank <= '0;
             new_bank <= '0;
+            count_bank <= '0;
         end else if (start && state == ST_IDLE) begin
             channel <= start_channel;
             eou <= start_eou;
             empty <= start_empty;
             old_bank <= start_old_bank;
             new_bank <= start_new_bank;
+            count_bank <= start_new_bank;
         end
     end
 
@@ -128,6 +131,21 @@ module beam_writeback
 
     assign wbank = banks[new_bank];
     assign read_record = wbank[read_slot];
+
+    // The slots' count fields come through a copy of the bank select.
+    // new_bank drives the whole record multiplexer, and in the sign-off of
+    // run 26 its fanout tree (five buffers, 1.9 ns) sat on the paths from
+    // the count fields through the forced release and the history request
+    // to the scheduler, which missed setup by up to 1.279 ns at the slow
+    // corner. count_bank always holds the same value as new_bank; the
+    // synthesis hook keeps it from being merged with it.
+    logic [15:0][1:0] wcount;
+
+    always_comb begin
+        for (int slot = 0; slot < 16; slot++) begin
+            wcount[slot] = banks[count_bank][slot].count;
+        end
+    end
     assign channel_now = channel;
 
     // =======================================================================
@@ -334,7 +352,7 @@ module beam_writeback
     always_comb begin
         merge_next = '0;
         for (int slot = 15; slot >= 0; slot--) begin
-            live[slot] = 5'(slot) < count && wbank[slot].count != COUNT_EMPTY;
+            live[slot] = 5'(slot) < count && wcount[slot] != COUNT_EMPTY;
             if (target_valid[slot]) begin
                 merge_next = 4'(slot);
             end
@@ -351,9 +369,9 @@ module beam_writeback
 
     always_comb begin
         for (int slot = 0; slot < 16; slot++) begin
-            overfull_mask[slot] = live[slot] && wbank[slot].count == 2'd2 && pending[slot].valid;
-            if (wbank[0].count != 2'd0) begin
-                keep_next[slot] = live[slot] && wbank[slot].count != 2'd0
+            overfull_mask[slot] = live[slot] && wcount[slot] == 2'd2 && pending[slot].valid;
+            if (wcount[0] != 2'd0) begin
+                keep_next[slot] = live[slot] && wcount[slot] != 2'd0
                     && wbank[slot].word0 == wbank[0].word0;
             end else begin
                 keep_next[slot] = live[slot] && !overfull_mask[slot];
@@ -379,10 +397,10 @@ module beam_writeback
         end
         for (int slot = 0; slot < 16; slot++) begin
             if (live[slot]) begin
-                if (wbank[slot].count == 2'd1 || wbank[slot].count == 2'd2) begin
+                if (wcount[slot] == 2'd1 || wcount[slot] == 2'd2) begin
                     named_now[wbank[slot].entry0] = 1'b1;
                 end
-                if (wbank[slot].count == 2'd2) begin
+                if (wcount[slot] == 2'd2) begin
                     named_now[wbank[slot].entry1] = 1'b1;
                 end
             end
@@ -440,7 +458,7 @@ module beam_writeback
         release_ok = count != 5'd0 && offset != 2'd2 && words != 2'd3;
         for (int slot = 0; slot < 16; slot++) begin
             if (live[slot]) begin
-                if ({1'b0, wbank[slot].count} <= {1'b0, offset}
+                if ({1'b0, wcount[slot]} <= {1'b0, offset}
                     || ((offset == 2'd0) ? wbank[slot].word0 : wbank[slot].word1) != release_word) begin
                     release_ok = 1'b0;
                 end
@@ -565,7 +583,7 @@ module beam_writeback
             end
 
             ST_FORCED: begin
-                history_req = overfull && wbank[0].count != 2'd0;
+                history_req = overfull && wcount[0] != 2'd0;
             end
 
             // survivors dropped by a forced release are left as empty slots
@@ -784,13 +802,13 @@ module beam_writeback
                 ST_FORCED: begin
                     index <= '0;
                             keep <= keep_next;
-                    keep_shift <= wbank[0].count != 2'd0;
+                    keep_shift <= wcount[0] != 2'd0;
                     if (!overfull) begin
                         state <= (push_mask == '0) ? ST_RELEASE : ST_PUSH;
                     end else begin
                         forced_pulse <= 1'b1;
                         floor <= INF;
-                        if (wbank[0].count != 2'd0) begin
+                        if (wcount[0] != 2'd0) begin
                             released_word[0] <= wbank[0].word0;
                             released_forced[0] <= 1'b1;
                             words <= 2'd1;
@@ -850,7 +868,7 @@ module beam_writeback
                         words <= words + 2'd1;
                         offset <= offset + 2'd1;
                         release_pending <= 1'b1;
-                        release_known <= wbank[0].count == offset + 2'd1;
+                        release_known <= wcount[0] == offset + 2'd1;
                         release_entry <= (offset == 2'd0) ? wbank[0].entry0 : wbank[0].entry1;
                         last_word <= release_word;
                         last_backoff <= wbank[0].backoff;
