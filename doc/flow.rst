@@ -101,7 +101,7 @@ Part               Layer      Width, pitch (um)     Connects
 core ring          TopMetal1, 5.0, spacing 2.0      the five VDD and five VSS pads
                    TopMetal2
 rails              Metal1     0.44, row pitch       cells, to TopMetal1
-core straps        TopMetal1  2.2, 75.6             rails, ring, TopMetal2
+core straps        TopMetal1  2.2, 63.0             rails, ring, TopMetal2
 core straps        TopMetal2  2.2, 75.6             TopMetal1, ring
 upright macros     Metal5     2.0, 24.0             Metal4 pins, TopMetal1
 turned macros      TopMetal1  2.2, 24.0             Metal4 pins by stacked vias,
@@ -263,6 +263,7 @@ setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
 hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
 shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb`` at slow,
                                                ``5_6_eco_shift_fast.odb`` at fast
+capture hold ECO    ``flow/eco.tcl``           ``5_7_eco_capture_fast.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ==============================================
@@ -279,10 +280,10 @@ Target                     Action
                            hold repair in shift and capture at both corners
 ``grt``                    SRAM-edge diodes, global routing, design-rule, setup and antenna repair
 ``route``                  detailed routing and antenna repair
-``eco``                    four extractions and ECOs on the routed database: func at the slow
+``eco``                    five extractions and ECOs on the routed database: func at the slow
                            corner (design rules, setup, hold), func at the fast corner (design
-                           rules, hold), and shift at the slow and at the fast corner (design
-                           rules, hold)
+                           rules, hold), shift at the slow and at the fast corner (design
+                           rules, hold), and capture at the fast corner (design rules, hold)
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
 ``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
@@ -362,12 +363,15 @@ held during every design-rule repair from global routing on, since the
 resizer counts the diodes as loads and sign-off does not.
 
 Detailed routing runs with a fixed seed, followed by antenna repair and
-routing again until ``check_antennas`` finds nothing. Four ECO stages
+routing again until ``check_antennas`` finds nothing. Five ECO stages
 follow, each timed under a sign-off mode's own constraints at one corner:
 func at the slow corner repairs setup and hold, func at the fast corner
-repairs hold, and shift at the slow and at the fast corner repair the hold
-of the scan chains and the scan inputs. A second setup ECO after the hold
-ECOs stopped in the resizer in run 26 (RSZ-0074) and was taken out. Each reads parasitics that a
+repairs hold, shift at the slow and at the fast corner repair the hold
+of the scan chains and the scan inputs, and capture at the fast corner
+repairs the hold of the scan outputs, which a limit buffer of an earlier
+stage can speed up (run 26 missed it by 0.047 ns at ``tx_data[3]``). A
+second setup ECO after the hold ECOs stopped in the resizer in run 26
+(RSZ-0074) and was taken out. Each reads parasitics that a
 session of their own extracted from its input database, with the kit's
 nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as sign-off scales it. Extraction and repair stay in separate
@@ -382,7 +386,8 @@ against 1.72 ns extracted. So every net over its slew or capacitance limit
 in the extracted view gets an ``sg13g2_buf_8`` beside its driver that takes
 all its loads; nets on the pads' board side keep the pads' own limits. At
 the slow corner, a clock pin over 200 ps of slew (150 ps at the typical
-corner) has its driver sized up to ``sg13g2_buf_16``, or, where the driver
+corner), a flop's clock pin or a lockup latch's enable, has its driver
+sized up to ``sg13g2_buf_16``, or, where the driver
 is already that and the sink hangs on a trunk with other loads, gets an
 ``sg13g2_buf_4`` of its own beside it, each such sink in turn. Only the nets whose pins were added,
 resized or moved lose their wires and are routed again, with every other

@@ -95,6 +95,15 @@ The RTL is frozen at commit c0ea4b9. The die is 3,012.5 um square and the core
 utilization gives for the first full synthesis. From now on an RTL change
 needs a reason from a report, a review or a failing test.
 
+RTL changes since the freeze:
+
+- Commit 575de39: the write-back unit reads the slots' count fields through
+  `count_bank`, a copy of its bank select. Reason: the sign-off timing
+  report of run 26, whose worst setup paths (-1.279 ns at the slow corner)
+  ran from `new_bank` through its fanout tree and the count fields to the
+  scheduler (design review, finding L25). The reference bench and the unit
+  benches pass with unchanged figures.
+
 ## Building and testing
 
 The tools are those of the machine: Verilator, Yosys, OpenROAD with
