@@ -158,9 +158,13 @@ eco: route
 	  STAGE=5_6_eco_shift_fast CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/5_6_eco_shift_fast_fast.spef)
 	$(call run_stage,5_7_eco_capture_fast,$(BUILD)/5_7_extract.hash $(ECO_INPUTS) constraints/capture.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
 	  ECO_CORNER=fast ECO_MODE=capture ECO_FROM=5_6_eco_shift_fast ECO_TO=5_7_eco_capture_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/5_7_eco_capture_fast.odb)
+	$(call run_stage,5_8_extract,$(BUILD)/5_7_eco_capture_fast.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=5_7_eco_capture_fast CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_7_eco_capture_fast_slow.spef)
+	$(call run_stage,5_8_eco_sizing,$(BUILD)/5_8_extract.hash $(ECO_INPUTS) flow/eco_sizing.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  ECO_CORNER=slow ECO_MODE=func ECO_SETUP=1 ECO_FROM=5_7_eco_capture_fast ECO_TO=5_8_eco_sizing $(OPENROAD) flow/eco_sizing.tcl,$(BUILD)/5_8_eco_sizing.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_7_eco_capture_fast.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_8_eco_sizing.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill

@@ -264,6 +264,7 @@ hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
 shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb`` at slow,
                                                ``5_6_eco_shift_fast.odb`` at fast
 capture hold ECO    ``flow/eco.tcl``           ``5_7_eco_capture_fast.odb``
+sizing setup ECO    ``flow/eco_sizing.tcl``    ``5_8_eco_sizing.odb``
 filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``         ``6_final.gds``
 =================== ========================== ==============================================
@@ -280,10 +281,12 @@ Target                     Action
                            hold repair in shift and capture at both corners
 ``grt``                    SRAM-edge diodes, global routing, design-rule, setup and antenna repair
 ``route``                  detailed routing and antenna repair
-``eco``                    five extractions and ECOs on the routed database: func at the slow
+``eco``                    six extractions and ECOs on the routed database: func at the slow
                            corner (design rules, setup, hold), func at the fast corner (design
                            rules, hold), shift at the slow and at the fast corner (design
-                           rules, hold), and capture at the fast corner (design rules, hold)
+                           rules, hold), capture at the fast corner (design rules, hold), and
+                           func at the slow corner again (design rules, setup by sizing only,
+                           hold)
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
 ``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
@@ -370,8 +373,11 @@ repairs hold, shift at the slow and at the fast corner repair the hold
 of the scan chains and the scan inputs, and capture at the fast corner
 repairs the hold of the scan outputs, which a limit buffer of an earlier
 stage can speed up (run 26 missed it by 0.047 ns at ``tx_data[3]``). A
-second setup ECO after the hold ECOs stopped in the resizer in run 26
-(RSZ-0074) and was taken out. Each reads parasitics that a
+last ECO at the slow corner repairs setup again on a fresh extraction,
+with the resizer held to sizing and pin swaps (``flow/eco_sizing.tcl``):
+its buffering move failed on every try in the first setup ECO
+(RSZ-0075), and a second setup ECO with that move stopped in the resizer
+in run 26 (RSZ-0074). Each reads parasitics that a
 session of their own extracted from its input database, with the kit's
 nominal capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as sign-off scales it. Extraction and repair stay in separate

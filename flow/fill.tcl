@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_timing_views
-read_db $build_dir/5_7_eco_capture_fast.odb
+read_db $build_dir/5_8_eco_sizing.odb
 
 # Filler cells
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b).

@@ -274,12 +274,17 @@ foreach net [$block getNets] {
       if {[$shape isVia] || max([$shape getDX], [$shape getDY]) < 5 * $dbu} continue
       set layer [[$shape getTechLayer] getName]
       if {$layer in {TopMetal1 TopMetal2 Metal1}} continue
+      # A macro grid covers its macro and the 10 um halo around it
+      # (flow/pdn.tcl): its Metal5 straps may run on past the macro's edge
+      # to a core TopMetal1 strap inside the halo, where no cell stands.
+      # In run 29 the TopMetal1 pitch of 63.0 um put such straps 1.3 and
+      # 1.7 um past two trie macros.
       set inside 0
       if {$layer eq "Metal5"} {
         foreach inst $macros {
           set m [$inst getBBox]
-          if {[$shape xMin] >= [$m xMin] && [$shape xMax] <= [$m xMax] &&
-              [$shape yMin] >= [$m yMin] && [$shape yMax] <= [$m yMax]} {
+          if {[$shape xMin] >= [$m xMin] - $halo && [$shape xMax] <= [$m xMax] + $halo &&
+              [$shape yMin] >= [$m yMin] - $halo && [$shape yMax] <= [$m yMax] + $halo} {
             set inside 1
           }
         }
@@ -293,7 +298,7 @@ foreach net [$block getNets] {
     }
   }
 }
-check {$stray == 0} "grid only on Metal1 rails, TopMetal1, TopMetal2 and Metal5 over macros ($stray stray shapes)"
+check {$stray == 0} "grid only on Metal1 rails, TopMetal1, TopMetal2 and Metal5 over macros and their halos ($stray stray shapes)"
 
 # ---------------------------------------------------------------------------
 # Scan
