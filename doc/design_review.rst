@@ -496,24 +496,74 @@ called for a change of the RTL.
        Sizing on the routed chip ends near -1.1 ns, in the flow and in a
        trial that first sized 106 slow buffers.
      - serious
-     - Not yet fixed. A copy of the bank-select register on the
-       scheduler's side, or placement that keeps the two units together,
-       and a clock tree with less insertion delay.
-     - open, -1.279 ns in run 26
+     - In the RTL, ``new_bank`` reaches those registers through the
+       record multiplexer's count fields, the forced-release test
+       (``overfull``), the history request and the history unit's load
+       grant; the netlist path was not traced gate by gate. The write-back unit
+       now reads the count fields through ``count_bank``, a copy of the
+       bank select that the synthesis hook keeps (an RTL change after the
+       freeze, with this report as its reason). The bench's figures are
+       unchanged. A second setup ECO at the slow corner, with sizing moves
+       only, follows the hold ECOs.
+     - open, -0.486 ns in run 29 (160 endpoints), from ``count_bank[1]``
+       through five ``sg13g2_buf_16`` in series that the fanout repair
+       hung on the decoded select (0.9 ns) and weak gates on long nets
+       (L28). Next: a copy of the select for each group of slots, so that
+       no copy drives more than the fanout limit of eight
      - sign-off slack
    * - L26
      - The ECOs repair hold in func and shift only. In run 26 a limit
        buffer on a scan-out path sped it up, and capture misses hold by
        0.047 ns at the fast corner at the ``tx_data[3]`` pin.
      - minor
-     - Not yet fixed. A capture-mode hold ECO at the fast corner.
-     - open, -0.047 ns in run 26
+     - A capture-mode hold ECO at the fast corner (stage 5_7). In run 29
+       it read +0.014 ns of hold on entry and inserted nothing.
+     - fixed, hold met in every mode and corner in run 29
      - sign-off slack (output_hold)
    * - L27
      - The ECO's clock-pin repair reads only flop clock pins (``CLK``).
        The enable of the lockup latch ``scan_chain3_lockup0`` (``GATE_N``)
        reads 164.8 ps at the typical corner in run 26, against 150 ps.
      - minor
-     - Not yet fixed. The latch enable pins in the same repair.
-     - open, 164.8 ps in run 26
+     - The repair reads the lockup latches' enables with the flops'
+       clock pins.
+     - met in run 29, with no clock pin over its limit; no latch enable
+       passed the repair's 200 ps at the slow corner there, so the new
+       part of the repair did not act (7 flop clock drivers sized up)
      - sign-off clocks
+   * - L28
+     - The flow's parasitic estimates before routing use the platform's
+       per-layer figures, which are nominal and give Metal1 no
+       capacitance. On run 29's global route, the 1,060 nets that the
+       estimate put at 0.1 to 0.3 pF extracted after routing at a median
+       of 1.23 times that at nominal, so 1.37 times at the slow corner
+       (90th percentile 1.66 nominal), while short nets extracted at about
+       half their estimate. Setup read -0.270 ns after the repair at global
+       routing and -2.621 ns on the routed chip's extraction, on weak gates
+       left driving long nets (an ``sg13g2_a21oi_1`` into 149 fF, 2.15 ns).
+     - serious
+     - Not yet fixed. Scale the slow corner's layer capacitances in the
+       estimates to the extraction, fitted on a routed run, so that the
+       repairs after placement, the tree and global routing see the wires
+       that sign-off times. The ECOs on the extraction took run 29 from
+       -2.621 ns to -0.486 ns at sign-off.
+     - open
+     - sign-off slack
+   * - L29
+     - A VDD Metal1 rail by the east core edge carried 74.6% of the
+       layer's DC current limit at 1.25 times the BIST currents in run 26,
+       against 70% (``make check-current-density``). Each rail segment is
+       fed by the Metal1 to TopMetal1 via stacks at the TopMetal1 straps,
+       75.6 um apart.
+     - moderate
+     - TopMetal1 straps at 63.0 um, which shortens every rail segment by a
+       sixth. The macro grids' Metal5 straps then end up to 1.7 um past two
+       trie macros, inside their halos, and the floorplan check takes
+       Metal5 within a macro's halo as part of its grid.
+     - open, 76.7% in run 29, now on a 0.26 um segment beside the first
+       TopMetal1 strap at the west core edge, whose width is that of the
+       VDD pin stub of the cells there (``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``) and whose 0.199 mA is far above such a gate's
+       own current. Whether the grid solver's mesh carries rail current
+       through the stub there has not been examined
+     - make check-current-density

@@ -525,3 +525,29 @@ flow run time                      about 10,600 s, synthesis to GDS,
                                    without the stopped stage 5_7
 ================================== ================================
 
+Run 29 reruns every stage from synthesis with the copy of the write-back
+bank select for the count fields, the capture-mode hold ECO, the sizing
+setup ECO, the lockup-latch enables in the clock-pin repair and the
+TopMetal1 strap pitch of 63.0 um. Its figures are listed below, from its
+sign-off run and the project's checks (run record "Count-field bank
+select, capture and sizing ECOs").
+
+================================== ================================
+Figure                             Value
+================================== ================================
+logic cells after synthesis        95,577 (buffers and ties aside)
+standard cell area                 2,063,403 um2 (134,068 cells)
+core utilization with macros       63.6%
+hold buffers                       1.81% of the cell area
+global routing overflow            none, Metal2 at 44.1%
+detailed routing                   no violation after 5 iterations
+setup, slow corner                 -0.486 ns (160 endpoints); -2.621 ns
+                                   on the first extraction, before the
+                                   ECOs
+hold, every mode and corner        met, +0.014 ns worst (capture, fast)
+clock pin slew, typical corner     146.95 ps
+antenna violations                 none
+flow run time                      11,189 s, synthesis to GDS, as the
+                                   sum of the stage times
+================================== ================================
+

@@ -41,10 +41,14 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 21  pin-edge budgets, test holds     signoff   -1.064   -282.6   -0.465 0        39,066  2,057,635  First routed chip and its sign-off run
 23  ECOs on extraction, diode nets   signoff   -0.795   -21.76   +0.051                  2,059,571  Routed ECOs, power workloads and metal fill
 24  resynthesis, scan-pin SDC        signoff   -0.264   -9.05    +0.046 0        39,638  2,078,644  Resynthesis, scan-pin constraints and ECO design rules
-25  CI, clean clone, selective keep ci-flow   -0.346   -1.992   -0.672                             9 steps passed; selective keep, chains 1,765
-26  selective keep, rx_clk pad buf  signoff   -1.279   -54.2    -0.047 0        39,686  2,061,616  Selective keep, rx_clk pad buffer and ECO limits
+25  CI, clean clone, selective keep  ci-flow   -0.346   -1.992   -0.672                             9 steps passed; selective keep, chains 1,765
+26  selective keep, rx_clk pad buf   signoff   -1.279   -54.2    -0.047 0        39,686  2,061,616  Selective keep, rx_clk pad buffer and ECO limits
 27  CI, clean clone, commit 11247fb  ci-flow                                                        sdc fails on tdo at 9.6 pF
 28  CI, clean clone, commit 2939153  ci-flow   -0.095   -0.348   -0.683                             9 steps passed; chains 1,765
+29  count-field bank select, ECOs    signoff   -0.486   -19.4    +0.014 0        39,567  2,063,403  Count-field bank select, capture and sizing ECOs
+30  run 26 signed off again          signoff   -1.279   -54.2    -0.047                  2,061,616  rtl fails beside run 29's flow; see below
+31  CI, clean clone, commit aed639f  ci-flow                                                        floorplan check fails on macro-grid Metal5
+32  CI, clean clone, commit 164a9aa  ci-flow   -0.236   -1.167   -0.655                             9 steps passed; chains 1,765
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -188,4 +192,50 @@ board load went back to 10 pF. Run 28, the same at commit 2939153, passed
    TIMING mode=shift wns=3.227 tns=0.000 whs=-0.683
    balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
    ci-flow: passed in 2330 s
+   tests: 9 passed, 0 failed
+
+Run 29 reruns the whole flow from synthesis with a copy of the write-back
+unit's bank select for the count fields, a capture-mode hold ECO, a second
+setup ECO by sizing only, the lockup-latch enables in the clock-pin repair
+and TopMetal1 straps at 63.0 um (run record "Count-field bank select,
+capture and sizing ECOs"). Its first whole sign-off gave SIGNOFF FAIL on
+the pending row of a clock pin that now passes; the second, with the
+pending list brought up to date, gave SIGNOFF OPEN and wrote the row of
+``runs/signoff.csv``. Its hold figure is the worst of every mode and
+corner, all met.
+
+Run 30 is a whole sign-off of run 26's layout from a worktree at commit
+40f6d0c, whose configuration and constraints had been mended after run
+26's own sign-off. It ran beside run 29's flow at 12 threads, with
+``-j 4``, and gave SIGNOFF FAIL on the rtl check alone: 75 registers and
+67 macro inputs unmatched, and 79 registers of the RTL without partner,
+on the same netlist and RTL on which run 26's sign-off had passed all six
+items. Its log shows a conflict limit of 100 in the equivalence step of
+ABC where run 26's had 3,000, and a second, optimised reading of the RTL
+that run 26's had not; its rtl check took 77 minutes against 29. Every
+other check passed or was open on its pending row. Run 29's sign-off,
+with the machine otherwise lightly loaded, passed the rtl check on its
+own netlist in 24 minutes.
+
+Run 31 is ``make test`` from a clean clone with an empty HOME at commit
+aed639f. It failed in the floorplan check:
+
+.. code-block:: text
+
+   FAIL  grid only on Metal1 rails, TopMetal1, TopMetal2 and Metal5 over macros (28 stray shapes)
+
+The 28 shapes are the Metal5 straps of two trie macros' grids, which run
+1.3 and 1.7 um past the macros' edges to a core TopMetal1 strap at the
+new 63.0 um pitch, inside the 10 um halo that the macro grid covers; the
+check now takes Metal5 within a macro's halo as part of its grid. Run 32,
+the same at commit 164a9aa, passed (9 steps passed, 0 failed, 59 minutes
+of which its placement was held stopped for 26 while run 29's sign-off
+ran its rtl check):
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.236 tns=-1.167 whs=-0.655
+   TIMING mode=shift wns=3.227 tns=0.000 whs=-0.655
+   balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
+   ci-flow: passed in 2360 s
    tests: 9 passed, 0 failed
