@@ -14,24 +14,22 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 The design is not signed off. Run 20 carried it from synthesis through
 clock trees, repair, global and detailed routing, ECOs, filler cells and a
 GDS with seal ring and fill, and then through the whole sign-off run
-(`make signoff`). Runs 21 to 23 reworked the ECOs, the power workloads and
-the metal fill. Run 24 reran the whole flow from a new synthesis, with the
-scan-pin constraints, design-rule repair on the extracted parasitics and
-the output logic held at the pads. Run 26 reran it again with the selective
-keep in synthesis and a buffer beside the rx_clk pad. Its sign-off passes
-the size, rtl, crossings, antenna, power, IR drop, DRC and LVS checks,
-and its recorded whole run gave SIGNOFF FAIL on a stale pending row, two
-crossing entries and an exception without a reason, all three mended in
-the configuration and constraints after it, and on one clock pin now on
-the pending list. A second whole run with those mends passed or left open
-on the pending list each of the 23 checks that it reached before it was
-stopped for want of memory; the other six had passed or were open in the
-first run, so no single run has printed SIGNOFF OPEN. It misses setup by 1.279 ns at the slow corner (the ECOs
-repaired run 24's layout to -0.264 ns, but not this one), capture-mode hold
-by 0.047 ns at one scan-out pin, one lockup latch's clock slew and the tdo
-pad's load, and a supply rail passes 70% of its DC current limit.
+(`make signoff`). Runs 21 to 26 reworked the ECOs, the power workloads,
+the metal fill, synthesis and the rx_clk pad's clock branches. Run 29
+reran the whole flow from synthesis with a copy of the write-back unit's
+bank select for the count fields (an RTL change after the freeze, below),
+a capture-mode hold ECO, a second setup ECO by sizing, lockup-latch enables
+in the clock-pin repair and TopMetal1 straps at 63.0 um. Its sign-off
+passes the size, rtl, equiv, crossings, antenna, power, IR drop, DRC and
+LVS checks, and hold in every mode and corner. It misses setup by 0.486 ns
+at the slow corner (1.279 ns in run 26) and the tdo pad's load, and a
+Metal1 segment passes 70% of its DC current limit in the project's own
+check; the routing check's row is a `tool:` item. Its second whole
+sign-off run, with the pending list brought up to date, printed SIGNOFF
+OPEN: 26 checks passed, and routing, slack and electrical are open on
+their pending rows.
 `signoff/pending` lists every open item with its figure, and
-`runs/layout_run26.rst` records the run. The RTL is frozen (see below).
+`runs/layout_run29.rst` records the run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -39,9 +37,9 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 26 the
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 29 the
 latest, a whole flow from synthesis whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run26.rst`).
+`runs/signoff.csv` (`runs/layout_run29.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -51,27 +49,27 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 26 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,765 flops each (14,120), all pass | `make scan-shift`, run 26 |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 29 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,765 flops each (14,120), all pass | `make scan-shift`, run 29 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup, every mode, routed, slow corner             | met            | -1.279 ns (141 endpoints; u_writeback.new_bank[1] to u_sched.fill_named[31]); -0.264 ns in run 24 | sign-off slack, run 26 |
-| Hold, every mode, routed                           | met            | -0.047 ns in capture at the fast corner at the tx_data[3] pin; met elsewhere | sign-off slack, run 26 |
-| Clock pin slew, typical corner                     | 150 ps         | 164.8 ps worst (scan_chain3_lockup0 enable); 128.9 ps in run 24 | sign-off clocks, run 26 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 26 |
-| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 95,326 (96,236 in run 24) | sign-off size, run 26 |
-| Power, heavier load (BIST of all ten macros)       | none           | 115.5 mW; decoding 98.83 mW   | sign-off power and `make power-decoding`, run 26 |
-| Static IR drop per rail                            | 1.6%           | 1.05% (BIST); 0.96% (decoding) | sign-off ir and `make power-decoding`, run 26 |
-| Current density                                    | under 70% of DC limit | 74.6% worst (VDD Metal1 by the east core edge, BIST at 1.25 times; 68.6% in run 24) | `make check-current-density`, run 26 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 26          |
-| Hold buffers                                       | under 8% of cell area | 1.53%                   | `make check-hold-buffers`, run 26 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 26 |
-| Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 26 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,198,577 segments) | `make check-top-layer`, run 26 |
-| Global routing overflow                            | none           | none (Metal2 44.4% of capacity) | `make grt`, run 26            |
-| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.05% global     | sign-off drc and `make density`, run 26 |
-| Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 28 |
-| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 26     |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20         | sign-off mutants, run 26      |
+| Setup, every mode, routed, slow corner             | met            | -0.486 ns in func, capture and bist (160 endpoints; u_writeback.count_bank[1] to u_sched.fill_named[1]); -1.279 ns in run 26 | sign-off slack, run 29 |
+| Hold, every mode, routed                           | met            | met in every mode and corner; +0.014 ns worst (capture, fast corner, tx_data[4] pin) | sign-off slack, run 29 |
+| Clock pin slew, typical corner                     | 150 ps         | 146.95 ps worst; 164.8 ps in run 26 | sign-off clocks, run 29 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 29 |
+| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 95,577 (95,326 in run 26) | sign-off size, run 29 |
+| Power, heavier load (BIST of all ten macros)       | none           | 115.14 mW; decoding 98.56 mW   | sign-off power and `make power-decoding`, run 29 |
+| Static IR drop per rail                            | 1.6%           | 1.02% (BIST); 0.94% (decoding) | sign-off ir and `make power-decoding`, run 29 |
+| Current density                                    | under 70% of DC limit | 76.7% worst (VDD Metal1 segment beside the west edge's first TopMetal1 strap, BIST at 1.25 times; 74.6% in run 26) | `make check-current-density`, run 29 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 29          |
+| Hold buffers                                       | under 8% of cell area | 1.81%                   | `make check-hold-buffers`, run 29 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 29 |
+| Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 29 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,193,346 segments) | `make check-top-layer`, run 29 |
+| Global routing overflow                            | none           | none (Metal2 44.1% of capacity) | `make grt`, run 29            |
+| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.06% global     | sign-off drc and `make density`, run 29 |
+| Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 32 |
+| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 29     |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | sign-off mutants, run 29      |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops (the
 sign-off tool's size check passes at a ceiling of 96,000), against the
@@ -82,11 +80,8 @@ standard cells cover 59.5% of the core with the macros. Since run 24,
 synthesis keeps the RTL's state encodings, which the rtl check needs. Run 24
 kept every flip-flop and held 96,236 logic cells, 236 over the ceiling.
 Since run 26 synthesis keeps only the registers that it had merged with an
-equal copy (design review, finding L22), and the size and rtl checks pass.
-Run 26's layout was built with the flow's constraints of commit cf5dc95,
-which gave tdo 9.6 pF of board load and bounded the rx inputs to the
-scan-data pins; both were taken back before its sign-off, so at later
-commits `make` reruns the flow from global placement.
+equal copy (design review, finding L22), and the size and rtl checks pass
+(95,577 logic cells in run 29).
 
 ## RTL freeze
 
@@ -160,27 +155,27 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 26 misses setup by 1.279 ns at the slow corner (141 endpoints), on
-  write-back to scheduler paths. The bank-select register reaches the
-  scheduler through five placement buffers of its fanout tree, and the
-  launch and capture leaves lie 3.10 ns and 2.38 ns down the clk tree, so
-  the derates on the unshared branches take about 0.6 ns. Sizing on the
-  routed chip ends near -1.1 ns, and the resizer cannot buffer there
-  (design review, finding L25). Run 24's layout, from the synthesis that
-  kept every flip-flop, reached -0.264 ns.
-- The ECOs repair hold in func and shift only, and capture misses hold by
-  0.047 ns at the fast corner at the `tx_data[3]` pin (finding L26).
-- The enable of one lockup latch reads 164.8 ps of clock slew at the
-  typical corner, against 150 ps, because the ECO's clock-pin repair reads
-  flop clock pins only (finding L27).
+- Run 29 misses setup by 0.486 ns at the slow corner (160 endpoints), on
+  write-back to scheduler paths: the copy of the bank select for the count
+  fields still passes five `sg13g2_buf_16` in series that the fanout
+  repair hung on its decoded lines (0.9 ns), and weak gates drive long
+  nets (design review, finding L25). The flow's estimates before routing
+  put long nets 20 to 40% light at the slow corner, so the repairs before
+  routing leave such gates (finding L28): setup read -0.270 ns after the
+  repair at global routing and -2.621 ns on the routed chip's extraction,
+  which the ECOs took to -0.486 ns.
 - The tdo pad's load, the 10 pF that the specification asks of every
   output and the pad's own pin, lies beyond the 10 pF end of the tables of
   every tri-state pad of the kit.
-- The worst supply current density, a VDD Metal1 rail by the core's east
-  edge, is 74.6% of the DC limit at 1.25 times the BIST currents, against
-  the 70% target (68.6% in run 24).
+- The worst supply current density in the project's check is 76.7% of
+  the DC limit at 1.25 times the BIST currents, against 70%, on a 0.26 um
+  Metal1 segment beside the first TopMetal1 strap at the west core edge,
+  whose width is that of the VDD pin stub of the cells there. The closer
+  strap pitch of run 29 did not lower it (74.6% in run 26), and whether
+  the grid solver's mesh carries rail current through the stub there has
+  not been examined (finding L29).
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
-  as wires above Metal5 (a `tool:` row, tried again in run 26).
+  as wires above Metal5 (a `tool:` row, tried again in run 29).
   `make check-top-layer` stands in and finds no signal wire above Metal5.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
