@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 open_stage $::env(STAGE)
-source $platform_dir/setRC.tcl
+set_estimate_rc slow
 set mode $::env(MODE)
 read_sdc $project_dir/constraints/$mode.sdc
 estimate_parasitics -placement

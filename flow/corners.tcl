@@ -29,7 +29,7 @@ proc open_routing_stage {name corner {mode ""}} {
   read_corner_views $corner
   read_db $build_dir/$name.odb
   apply_dont_use
-  source $platform_dir/setRC.tcl
+  set_estimate_rc $corner
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set ::clock_tree_built 1
   if {$mode eq ""} {

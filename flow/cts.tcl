@@ -7,7 +7,7 @@ source [file dirname [info script]]/corners.tcl
 read_timing_views
 read_db $build_dir/3_2_detail_place.odb
 apply_dont_use
-source $platform_dir/setRC.tcl
+set_estimate_rc slow
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 read_flow_sdc
 flow_exceptions

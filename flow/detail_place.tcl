@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 open_stage 3_1_stitch
-source $platform_dir/setRC.tcl
+set_estimate_rc slow
 set_routing_layers -signal Metal2-Metal5
 
 # Repair

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 open_stage 2_5_pdn
-source $platform_dir/setRC.tcl
+set_estimate_rc slow
 set_routing_layers -signal Metal2-Metal5
 
 # Global placement

@@ -36,6 +36,39 @@ proc read_timing_views {} {
   }
 }
 
+# Wire parasitics of the estimates
+# The kit's figures are nominal and fitted on small designs. The routed
+# extraction of run 29 put the nets that its global-route estimate gave
+# 0.1 to 0.3 pF at a median of 1.23 times that estimate, and the slow
+# corner's extraction adds 12%, so the signal wires' capacitance is scaled
+# by 1.37 wherever the slow corner is repaired. Clock wires keep the kit's
+# figure, with which the trees met their slew and skew limits.
+set slow_wire_scale 1.37
+
+proc set_estimate_rc {corner} {
+  global platform_dir slow_wire_scale
+  source $platform_dir/setRC.tcl
+  if {$corner ne "slow"} {
+    return
+  }
+  set kit [open $platform_dir/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $kit] \n] {
+    if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $slow_wire_scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+      set_wire_rc -signal -resistance $r -capacitance [expr {$c * $slow_wire_scale}]
+      incr scaled
+    }
+  }
+  close $kit
+  if {$scaled != 5} {
+    error "set_estimate_rc: $scaled of the 5 signal wire figures found in $platform_dir/setRC.tcl"
+  }
+  puts "ESTIMATE RC signal wire capacitance at $corner scaled by $slow_wire_scale"
+}
+
 # Cells that repair must not pick, once a design is linked
 proc apply_dont_use {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}

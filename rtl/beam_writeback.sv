@@ -105,7 +105,7 @@ module beam_writeback
     logic       empty;
     logic [1:0] old_bank;
     logic [1:0] new_bank;
-    logic [1:0] count_bank;
+    logic [3:0][1:0] count_bank;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,7 +121,7 @@ module beam_writeback
             empty <= start_empty;
             old_bank <= start_old_bank;
             new_bank <= start_new_bank;
-            count_bank <= start_new_bank;
+            count_bank <= {4{start_new_bank}};
         end
     end
 
@@ -132,18 +132,20 @@ module beam_writeback
     assign wbank = banks[new_bank];
     assign read_record = wbank[read_slot];
 
-    // The slots' count fields come through a copy of the bank select.
-    // new_bank drives the whole record multiplexer, and in the sign-off of
-    // run 26 its fanout tree (five buffers, 1.9 ns) sat on the paths from
-    // the count fields through the forced release and the history request
-    // to the scheduler, which missed setup by up to 1.279 ns at the slow
-    // corner. count_bank always holds the same value as new_bank; the
-    // synthesis hook keeps it from being merged with it.
+    // The slots' count fields come through copies of the bank select, one
+    // for each group of four slots. new_bank drives the whole record
+    // multiplexer, and in the sign-off of run 26 its fanout tree (five
+    // buffers, 1.9 ns) sat on the paths from the count fields through the
+    // forced release and the history request to the scheduler, which missed
+    // setup by 1.279 ns at the slow corner. A single copy still took five
+    // buffers in series in run 29 (-0.486 ns), so each copy now drives no
+    // more than eight multiplexer bits. Every copy holds the value of
+    // new_bank, and the synthesis hook keeps them from being merged.
     logic [15:0][1:0] wcount;
 
     always_comb begin
         for (int slot = 0; slot < 16; slot++) begin
-            wcount[slot] = banks[count_bank][slot].count;
+            wcount[slot] = banks[count_bank[slot / 4]][slot].count;
         end
     end
     assign channel_now = channel;
