@@ -108,6 +108,7 @@ def dump_shapes(database, nets, target):
 class Shapes:
     def __init__(self):
         self.rects = defaultdict(lambda: defaultdict(list))
+        self.wires = defaultdict(lambda: defaultdict(list))
         self.vias = defaultdict(lambda: defaultdict(list))
         self.via_list = []
 
@@ -129,6 +130,8 @@ class Shapes:
                     box = tuple(float(value) for value in fields[3:7])
                     for key in self.buckets(*box):
                         self.rects[(net, layer)][key].append(box)
+                        if kind == "wire":
+                            self.wires[(net, layer)][key].append(box)
                 elif kind == "via" and len(fields) == 10:
                     net, cut, bottom, top = fields[1:5]
                     box = tuple(float(value) for value in fields[5:9])
@@ -149,6 +152,23 @@ class Shapes:
             for box in self.rects[(net, layer)].get(key, []):
                 found[box] = True
         return list(found)
+
+    # Rails under a slanted segment. No drawn wire is slanted: the solver's
+    # EM file names a merged node by one of its points, and in run 29 a
+    # rail's current showed on lines into 0.26 um cell pin stubs, at whose
+    # ends the currents did not sum to zero. A stub is a dead end for all
+    # but its cell's own current, so when each end of such a line lies on a
+    # special wire or on a pin shape that touches it, the line is judged at
+    # that wire's width.
+    def rail_width(self, net, layer, x0, y0, x1, y1):
+        found = None
+        ends = (self.covering(net, layer, x0, y0), self.covering(net, layer, x1, y1))
+        for key in {(int(x // BUCKET_UM), int(y // BUCKET_UM)) for x, y in ((x0, y0), (x1, y1))}:
+            for wire in self.wires[(net, layer)].get(key, []):
+                if all(any(box == wire or touching(box, wire) for box in cover) for cover in ends):
+                    across = min(wire[2] - wire[0], wire[3] - wire[1])
+                    found = across if found is None else max(found, across)
+        return found
 
     # Width across the segment. A straight segment that no one shape holds
     # runs over abutting shapes (pad ring pins, pad fillers), so its width is
@@ -182,6 +202,9 @@ class Shapes:
                     return None
                 narrowest = max(cover) if narrowest is None else min(narrowest, max(cover))
             return narrowest
+        rail = self.rail_width(net, layer, x0, y0, x1, y1)
+        if rail is not None:
+            return rail
         if abs(x1 - x0) >= abs(y1 - y0):
             def across(box):
                 return box[3] - box[1]

@@ -48,8 +48,19 @@ signoff_function() {
     signoff run signoff/ctcdec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 }
 
+# current-density check on its samples, passing and failing
+current_density_cases() {
+    local cases=tests/cases/current_density
+    local check="python3 scripts/check_current_density.py --shapes $cases/shapes.txt"
+    $check $cases/good/*.current.csv | tail -1 | grep -qx "check_current_density: PASS" &&
+    $check $cases/merged/VDD.current.csv | tail -1 | grep -qx "check_current_density: PASS" &&
+    $check $cases/bad/VDD.current.csv | grep -q "^VDD .*Metal1 .*FAIL$" &&
+    $check $cases/merged_bad/VDD.current.csv | grep -q "^VDD .*Metal1 .*FAIL$"
+}
+
 step model         python3 tests/cases/test_model.py
 step generated     generated
+step current_density current_density_cases
 step unit_io       make -C tests/unit/io all BUILD="$PWD/build/unit_io"
 step unit_mbist    make -C tests/unit/mbist all
 step unit_decoder  make -C tests/unit/decoder all
