@@ -162,9 +162,11 @@ eco: route
 	  STAGE=5_7_eco_capture_fast CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_7_eco_capture_fast_slow.spef)
 	$(call run_stage,5_8_eco_sizing,$(BUILD)/5_8_extract.hash $(ECO_INPUTS) flow/eco_sizing.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
 	  ECO_CORNER=slow ECO_MODE=func ECO_SETUP=1 ECO_FROM=5_7_eco_capture_fast ECO_TO=5_8_eco_sizing $(OPENROAD) flow/eco_sizing.tcl,$(BUILD)/5_8_eco_sizing.odb)
+	$(call run_stage,5_9_clock_gates,$(BUILD)/5_8_eco_sizing.hash flow/setup.tcl flow/corners.tcl flow/eco_clock_gates.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/eco_clock_gates.tcl,$(BUILD)/5_9_clock_gates.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_8_eco_sizing.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_9_clock_gates.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill
