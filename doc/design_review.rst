@@ -229,8 +229,9 @@ reference.
 
 The passes from the placed database to the routed chip and its first
 sign-off run were read stage by stage, and the findings below were fixed
-in the flow or in the sign-off configuration, or are open. None of them
-called for a change of the RTL.
+in the flow or in the sign-off configuration, or are open. Only L25
+called for a change of the RTL, made after the freeze and listed in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -504,12 +505,18 @@ called for a change of the RTL.
        bank select that the synthesis hook keeps (an RTL change after the
        freeze, with this report as its reason). The bench's figures are
        unchanged. A second setup ECO at the slow corner, with sizing moves
-       only, follows the hold ECOs.
-     - open, -0.486 ns in run 29 (160 endpoints), from ``count_bank[1]``
-       through five ``sg13g2_buf_16`` in series that the fanout repair
-       hung on the decoded select (0.9 ns) and weak gates on long nets
-       (L28). Next: a copy of the select for each group of slots, so that
-       no copy drives more than the fanout limit of eight
+       only, follows the hold ECOs. Run 29 then missed by 0.486 ns
+       (160 endpoints), from ``count_bank[1]``
+       through five ``sg13g2_buf_16`` in series on the decoded select.
+       Run 29's netlist held no ``new_bank``: synthesis had merged it into
+       the kept copy, which so drove the whole record multiplexer again.
+       Run 33 splits ``count_bank`` into one copy for each group of four
+       slots (an RTL change after the freeze, with run 29's report as its
+       reason) and keeps ``new_bank`` too. Its netlist has both, with
+       ``new_bank`` on the record multiplexer (about 2,450 loads) and 3 to
+       15 loads on each copy, and no count-field path is among the worst
+       after the tree
+     - fixed in run 33
      - sign-off slack
    * - L26
      - The ECOs repair hold in func and shift only. In run 26 a limit
@@ -542,12 +549,15 @@ called for a change of the RTL.
        routing and -2.621 ns on the routed chip's extraction, on weak gates
        left driving long nets (an ``sg13g2_a21oi_1`` into 149 fF, 2.15 ns).
      - serious
-     - Not yet fixed. Scale the slow corner's layer capacitances in the
-       estimates to the extraction, fitted on a routed run, so that the
-       repairs after placement, the tree and global routing see the wires
-       that sign-off times. The ECOs on the extraction took run 29 from
-       -2.621 ns to -0.486 ns at sign-off.
-     - open
+     - Every stage that repairs at the slow corner scales the signal
+       wires' capacitance in its estimates by 1.37 (``set_estimate_rc``),
+       and clock wires and the fast corner keep the kit's figures. In run
+       33 the global-route repair ended at -0.684 ns on the scaled
+       estimate, and the first extraction of the routed chip read
+       -0.153 ns of setup (TNS -0.29 ns), against -0.270 ns and -2.621 ns
+       (TNS -2,777 ns) in run 29.
+     - fixed in run 33, setup met in every mode and corner at sign-off
+       (+0.005 ns)
      - sign-off slack
    * - L29
      - A VDD Metal1 rail by the east core edge carried 74.6% of the
@@ -559,11 +569,60 @@ called for a change of the RTL.
      - TopMetal1 straps at 63.0 um, which shortens every rail segment by a
        sixth. The macro grids' Metal5 straps then end up to 1.7 um past two
        trie macros, inside their halos, and the floorplan check takes
-       Metal5 within a macro's halo as part of its grid.
-     - open, 76.7% in run 29, now on a 0.26 um segment beside the first
-       TopMetal1 strap at the west core edge, whose width is that of the
-       VDD pin stub of the cells there (``sg13g2_nand2_1``,
-       ``sg13g2_nor2_1``) and whose 0.199 mA is far above such a gate's
-       own current. Whether the grid solver's mesh carries rail current
-       through the stub there has not been examined
+       Metal5 within a macro's halo as part of its grid. Run 29 then read
+       76.7%, on a 0.26 um segment beside the first TopMetal1
+       strap at the west core edge, whose width is that of the VDD pin
+       stub of the cells there. The solver's EM file was read there: the
+       line runs slanted from the rail at (368.48, 1009.26) um to
+       (368.56, 1010.00) um inside the stub, carries the rail's 0.16 mA,
+       and the currents at its stub end and at the rail point
+       (369.50, 1009.26) um do not sum to zero, while together they do.
+       The solver had merged the nodes of the cell's pin and written the
+       merged node at one of its points, so the check judged rail current
+       at the stub's width. It now judges a slanted line at the width of
+       a rail that holds or touches the shapes at both of its ends. Every
+       line over 50% in run 29 was such a line, and the worst rail segment
+       is at 49.6% (VDD) and 40.6% (VSS). Samples of both cases are in the
+       check's cases and run in ``make test``
+     - fixed in the check, 53.3% worst in run 33 (VDD Metal1 rail)
      - make check-current-density
+   * - L30
+     - The setup repair at global routing can string single-load buffers
+       in series. In run 33 eleven ``sg13g2_buf_1`` stood within 20 um of
+       each other on a write-back ``index`` path and took 1.4 ns of its
+       -0.684 ns.
+     - moderate
+     - The setup ECOs remove such chains of three or more buffers whose
+       end misses setup, all but the last buffer, ahead of the resizer's
+       repair, and route the joined nets again. Tried on run 29's routed
+       database, where it took out one chain of three.
+     - in the flow since run 33, where no chain was left on a failing
+       path at the first extraction
+     - sign-off slack
+   * - L31
+     - The tree builder placed the history store's root buffer 276 um
+       from its ``sg13g2_slgcp_1`` in run 33, and the gate took 1.11 ns
+       to drive that wire. The store's registers ran 1.5 ns behind the
+       port registers' mean, and the chain-end flop among them failed the
+       port skew in shift and capture (1.529 ns against 1.2 and 0.5 ns).
+     - serious
+     - ECO stage 5_9 moves a root buffer that is the only load of a clock
+       gate more than 150 um away beside the gate and routes its two nets
+       again. The store's paths had at least 2.79 ns of setup slack.
+     - fixed in run 33, clocks 56 of 56
+     - sign-off clocks (port skew)
+   * - L32
+     - In func, capture and bist the constraints' rx_clk to clk bound
+       (9.615 ns, clock latency ignored) also times the scan inputs from
+       the rx pins to the first flop of each chain, and it takes
+       precedence over the one-period relaxation of SCD that those modes
+       intend. The shift hold repair delays these paths, and in run 33 the
+       sizing ECO sped up two of the delay cells on ``rx_data[4]`` to meet
+       the bound, leaving shift hold at -0.094 ns (fast) and -0.042 ns
+       (typical). No delay meets both bounds at the slow and fast corners.
+     - moderate
+     - Not fixed yet. The SCD pins must be left out of that bound where
+       the scan enable is low, which changes every stage's constraints
+       and waits for the next whole run.
+     - open
+     - sign-off slack (hold, shift)

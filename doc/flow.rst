@@ -239,35 +239,36 @@ run in OpenROAD, each reading the previous stage's database and saving its
 own. A stage reruns when the hash of its inputs changes. The thread count is
 fixed at 12 so that runs repeat exactly (8 up to run 23).
 
-=================== ========================== ==============================================
-Stage               Script                     Database
-=================== ========================== ==============================================
-synthesis           ``flow/config.mk``,        ``1_synth.v``
+=================== ============================ ==============================================
+Stage               Script                       Database
+=================== ============================ ==============================================
+synthesis           ``flow/config.mk``,          ``1_synth.v``
                     ``flow/synth_keep.tcl``
-floorplan           ``flow/floorplan.tcl``     ``2_1_floorplan.odb``
-pad ring            ``flow/pads.tcl``          ``2_2_pads.odb``
-macros              ``flow/macros.tcl``        ``2_3_macros.odb``
-scan flops          ``flow/scan.tcl``          ``2_4_scan.odb``
-power grid          ``flow/pdn.tcl``           ``2_5_pdn.odb``
-global placement    ``flow/place.tcl``         ``3_1_global_place.odb``
-scan stitching      ``flow/stitch.tcl``        ``3_1_stitch.odb``
-detailed placement  ``flow/detail_place.tcl``  ``3_2_detail_place.odb``
-clock trees         ``flow/cts.tcl``           ``4_1_cts.odb``
-setup repair        ``flow/cts_repair.tcl``    ``4_2_cts_repair.odb``
-hold repair         ``flow/hold.tcl``          ``4_3_hold.odb``
-test-mode hold      ``flow/mode_hold.tcl``     ``4_4_shift_slow.odb`` to ``4_7_capture_fast.odb``
-global routing      ``flow/grt.tcl``           ``5_1_grt.odb``
-detailed routing    ``flow/drt.tcl``           ``5_2_route.odb``
-extraction          ``flow/extract.tcl``       ``5_2_route_slow.spef`` and one before each ECO
-setup ECO           ``flow/eco.tcl``           ``5_3_eco_slow.odb``
-hold ECO            ``flow/eco.tcl``           ``5_4_eco_fast.odb``
-shift hold ECO      ``flow/eco.tcl``           ``5_5_eco_shift.odb`` at slow,
-                                               ``5_6_eco_shift_fast.odb`` at fast
-capture hold ECO    ``flow/eco.tcl``           ``5_7_eco_capture_fast.odb``
-sizing setup ECO    ``flow/eco_sizing.tcl``    ``5_8_eco_sizing.odb``
-filler cells        ``flow/fill.tcl``          ``6_final.odb``, ``.def``, ``.v``
-GDS                 ``flow/stream.sh``         ``6_final.gds``
-=================== ========================== ==============================================
+floorplan           ``flow/floorplan.tcl``       ``2_1_floorplan.odb``
+pad ring            ``flow/pads.tcl``            ``2_2_pads.odb``
+macros              ``flow/macros.tcl``          ``2_3_macros.odb``
+scan flops          ``flow/scan.tcl``            ``2_4_scan.odb``
+power grid          ``flow/pdn.tcl``             ``2_5_pdn.odb``
+global placement    ``flow/place.tcl``           ``3_1_global_place.odb``
+scan stitching      ``flow/stitch.tcl``          ``3_1_stitch.odb``
+detailed placement  ``flow/detail_place.tcl``    ``3_2_detail_place.odb``
+clock trees         ``flow/cts.tcl``             ``4_1_cts.odb``
+setup repair        ``flow/cts_repair.tcl``      ``4_2_cts_repair.odb``
+hold repair         ``flow/hold.tcl``            ``4_3_hold.odb``
+test-mode hold      ``flow/mode_hold.tcl``       ``4_4_shift_slow.odb`` to ``4_7_capture_fast.odb``
+global routing      ``flow/grt.tcl``             ``5_1_grt.odb``
+detailed routing    ``flow/drt.tcl``             ``5_2_route.odb``
+extraction          ``flow/extract.tcl``         ``5_2_route_slow.spef`` and one before each ECO
+setup ECO           ``flow/eco.tcl``             ``5_3_eco_slow.odb``
+hold ECO            ``flow/eco.tcl``             ``5_4_eco_fast.odb``
+shift hold ECO      ``flow/eco.tcl``             ``5_5_eco_shift.odb`` at slow,
+                                                 ``5_6_eco_shift_fast.odb`` at fast
+capture hold ECO    ``flow/eco.tcl``             ``5_7_eco_capture_fast.odb``
+sizing setup ECO    ``flow/eco_sizing.tcl``      ``5_8_eco_sizing.odb``
+gated tree roots    ``flow/eco_clock_gates.tcl`` ``5_9_clock_gates.odb``
+filler cells        ``flow/fill.tcl``            ``6_final.odb``, ``.def``, ``.v``
+GDS                 ``flow/stream.sh``           ``6_final.gds``
+=================== ============================ ==============================================
 
 The make targets are listed below.
 
@@ -286,7 +287,7 @@ Target                     Action
                            rules, hold), shift at the slow and at the fast corner (design
                            rules, hold), capture at the fast corner (design rules, hold), and
                            func at the slow corner again (design rules, setup by sizing only,
-                           hold)
+                           hold), then gated tree roots moved beside their clock gates
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
 ``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
@@ -354,6 +355,14 @@ time the crossings that the tester clocks as one clock in shift, nor the
 scan outputs at the ``tx_data`` pins in capture. For those pins the delay
 cells go on the scan-out mux inputs.
 
+The estimates before routing read the kit's per-layer wire figures, which
+are nominal and were fitted on small designs. The routed extraction of run
+29 put the nets that its global-route estimate gave 0.1 to 0.3 pF at a
+median of 1.23 times that estimate, and the slow corner's extraction adds
+12%, so every stage that repairs at the slow corner scales the signal
+wires' capacitance by 1.37 (``set_estimate_rc`` in ``flow/setup.tcl``).
+Clock wires and the fast corner keep the kit's figures.
+
 Global routing uses Metal2 to Metal5 for signals and clocks. The capacity
 of Metal2 is reduced by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%,
 because a crowded Metal2 slows detailed routing. The SRAM abstracts carry
@@ -395,10 +404,20 @@ the slow corner, a clock pin over 200 ps of slew (150 ps at the typical
 corner), a flop's clock pin or a lockup latch's enable, has its driver
 sized up to ``sg13g2_buf_16``, or, where the driver
 is already that and the sink hangs on a trunk with other loads, gets an
-``sg13g2_buf_4`` of its own beside it, each such sink in turn. Only the nets whose pins were added,
-resized or moved lose their wires and are routed again, with every other
+``sg13g2_buf_4`` of its own beside it, each such sink in turn. The setup ECOs then remove chains of three or more buffers that each drive
+only the next, where the chain's end misses setup, keeping the last
+buffer. The setup repair at global routing can leave such chains: in
+run 33 eleven ``sg13g2_buf_1`` stood within 20 um of each other on a
+write-back path and took 1.4 ns of it. Only the nets whose pins were added,
+resized or moved, and the nets that a removed chain joined, lose their wires and are routed again, with every other
 cell locked during legalization, and the antenna check and repair are
-repeated on the new wires. Plain filler cells close the rows, since the decap cells break Metal1 spacing. The GDS is streamed
+repeated on the new wires. Last, a gated branch's root buffer that stands over 150 um from its
+clock gate is moved beside the gate, and its two nets are routed again
+(``flow/eco_clock_gates.tcl``). The tree builder places such a root among
+its sinks: in run 33 the history store's root stood 276 um from its
+``sg13g2_slgcp_1``, which took 1.11 ns to drive the wire at the slow
+corner, and a scan chain's last flop among the store's registers missed
+the port skew in shift and capture. Plain filler cells close the rows, since the decap cells break Metal1 spacing. The GDS is streamed
 with the kit's layer map, and the seal ring and a tiled metal and active
 fill are added to it.
 
@@ -551,3 +570,31 @@ flow run time                      11,189 s, synthesis to GDS, as the
                                    sum of the stage times
 ================================== ================================
 
+
+Run 33 reruns every stage from synthesis with one copy of the count-field
+bank select for each group of slots, ``new_bank`` kept, slow-corner wire
+estimates scaled by 1.37, buffer-chain removal in the setup ECOs and the
+gated-root ECO. Its figures are listed below, from its sign-off run and
+the project's checks (run record "Scaled estimates, count-field copies
+and gated tree roots").
+
+================================== ================================
+Figure                             Value
+================================== ================================
+logic cells after synthesis        94,802 (buffers and ties aside)
+standard cell area                 2,117,403 um2
+core utilization with macros       64.6%
+hold buffers                       1.78% of the cell area
+global routing overflow            none, Metal2 at 44.2%
+detailed routing                   no violation after 6 iterations
+setup, every mode and corner       met, +0.005 ns worst (slow corner);
+                                   -0.153 ns on the first extraction,
+                                   before the ECOs
+hold, every mode and corner        -0.094 ns in shift at the fast corner
+                                   on the rx_data[4] scan input, met
+                                   elsewhere
+clock pin slew, typical corner     142.39 ps
+antenna violations                 none
+flow run time                      9,046 s, synthesis to GDS, as the
+                                   sum of the stage times
+================================== ================================

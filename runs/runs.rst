@@ -49,6 +49,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 30  run 26 signed off again          signoff   -1.279   -54.2    -0.047                  2,061,616  rtl fails beside run 29's flow; see below
 31  CI, clean clone, commit aed639f  ci-flow                                                        floorplan check fails on macro-grid Metal5
 32  CI, clean clone, commit 164a9aa  ci-flow   -0.236   -1.167   -0.655                             9 steps passed; chains 1,765
+33  scaled estimates, gated roots    signoff   +0.005   0        -0.094 0        40,318  2,117,403  Scaled estimates, count-field copies and gated tree roots
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -239,3 +240,14 @@ ran its rtl check):
    balance  1765 to 1765 flops, 0.00% (limit 2%), 8 lockups in all
    ci-flow: passed in 2360 s
    tests: 9 passed, 0 failed
+
+Run 33 reruns the whole flow from synthesis with one copy of the
+count-field bank select for each group of four slots, ``new_bank`` kept
+by synthesis, slow-corner wire estimates scaled by 1.37, buffer-chain
+removal in the setup ECOs and a last ECO stage that moves a gated tree's
+root beside its clock gate (run record "Scaled estimates, count-field
+copies and gated tree roots"). A first attempt without ``new_bank`` kept
+was stopped in its hold stages. Setup is met in every mode and corner,
+and its hold figure is the one miss, on the ``rx_data[4]`` scan input in
+shift at the fast corner. Its whole sign-off with ``--record`` wrote the
+row of ``runs/signoff.csv``.

@@ -5,18 +5,18 @@ ctcdec,bench_result_latency_cycles,161.8
 ctcdec,bench_same_channel_frame_cycles,125.6
 ctcdec,bench_sustained_end_ns,1.30717e+06
 ctcdec,bench_sustained_start_ns,978318
-ctcdec,cell_area_um2,2.07783e+06
+ctcdec,cell_area_um2,2.13128e+06
 ctcdec,core_area_um2,5.29943e+06
 ctcdec,die_area_um2,9.07516e+06
-ctcdec,excepted_endpoints,106482
+ctcdec,excepted_endpoints,106642
 ctcdec,exceptions,41
-ctcdec,hold_slack_ns,0.013991
+ctcdec,hold_slack_ns,-0.093853
 ctcdec,max_delays_ns,128.845
 ctcdec,multicycles,3
 ctcdec,period_ns,9.615
-ctcdec,power_mw,115.139
+ctcdec,power_mw,115.721
 ctcdec,result_latency_over_frame_cycles,43
-ctcdec,setup_slack_ns,-0.485528
-ctcdec,synth_cells,194344
-ctcdec,timed_endpoints,134209
-ctcdec,wire_length_um,8.85002e+06
+ctcdec,setup_slack_ns,0.005278
+ctcdec,synth_cells,192893
+ctcdec,timed_endpoints,134341
+ctcdec,wire_length_um,8.86954e+06
