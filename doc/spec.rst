@@ -404,6 +404,10 @@ The RTL is frozen at commit c0ea4b9 with this outline: a die of 3,012.5 um by
 to (2,657.28, 2,657.34) um. The layout review of the first routed pass
 called for no RTL change. From now on an RTL change needs a reason from a
 report, a review or a failing test, and is entered in the review tables.
+Since the freeze the write-back unit reads the slots' count fields through
+copies of its bank select, one for each group of four slots, because the
+sign-off timing reports of runs 26 and 29 found its fanout tree on the
+worst setup paths (layout review, finding L25).
 
 The pads are allocated as follows. The core supply pads are spread over all
 four edges.

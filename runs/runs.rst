@@ -50,6 +50,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 31  CI, clean clone, commit aed639f  ci-flow                                                        floorplan check fails on macro-grid Metal5
 32  CI, clean clone, commit 164a9aa  ci-flow   -0.236   -1.167   -0.655                             9 steps passed; chains 1,765
 33  scaled estimates, gated roots    signoff   +0.005   0        -0.094 0        40,318  2,117,403  Scaled estimates, count-field copies and gated tree roots
+34  CI, clean clone, commit a2a3998  ci-flow   -0.568   -18.812  -0.668                             10 steps passed; chains 1,766
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -251,3 +252,18 @@ was stopped in its hold stages. Setup is met in every mode and corner,
 and its hold figure is the one miss, on the ``rx_data[4]`` scan input in
 shift at the fast corner. Its whole sign-off with ``--record`` wrote the
 row of ``runs/signoff.csv``.
+
+Run 34 is ``make test`` from a clean clone with an empty HOME at commit
+a2a3998, while run 33's decoding power run and density deck shared the
+machine. It passed its ten steps, the current-density samples among them.
+Its placed timing reads the slow corner's wire capacitance scaled by 1.37,
+so func is -0.568 ns after placement where run 32 read -0.236 ns on the
+kit's figures:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.568 tns=-18.812 whs=-0.668
+   TIMING mode=shift wns=3.093 tns=0.000 whs=-0.669
+   balance  1766 to 1766 flops, 0.00% (limit 2%), 8 lockups in all
+   ci-flow: passed in 899 s
+   tests: 10 passed, 0 failed

@@ -14,22 +14,22 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 The design is not signed off. Run 20 carried it from synthesis through
 clock trees, repair, global and detailed routing, ECOs, filler cells and a
 GDS with seal ring and fill, and then through the whole sign-off run
-(`make signoff`). Runs 21 to 26 reworked the ECOs, the power workloads,
-the metal fill, synthesis and the rx_clk pad's clock branches. Run 29
-reran the whole flow from synthesis with a copy of the write-back unit's
-bank select for the count fields (an RTL change after the freeze, below),
-a capture-mode hold ECO, a second setup ECO by sizing, lockup-latch enables
-in the clock-pin repair and TopMetal1 straps at 63.0 um. Its sign-off
-passes the size, rtl, equiv, crossings, antenna, power, IR drop, DRC and
-LVS checks, and hold in every mode and corner. It misses setup by 0.486 ns
-at the slow corner (1.279 ns in run 26) and the tdo pad's load, and a
-Metal1 segment passes 70% of its DC current limit in the project's own
-check; the routing check's row is a `tool:` item. Its second whole
-sign-off run, with the pending list brought up to date, printed SIGNOFF
-OPEN: 26 checks passed, and routing, slack and electrical are open on
-their pending rows.
+(`make signoff`). Runs 21 to 29 reworked the ECOs, the power workloads,
+the metal fill, synthesis, the clock branches and the power grid. Run 33
+reran the whole flow from synthesis with one copy of the write-back
+unit's count-field bank select for each group of slots (an RTL change
+after the freeze, below), slow-corner wire estimates scaled to the
+extraction, buffer-chain removal in the setup ECOs and a last ECO that
+moves a gated tree's root beside its clock gate. Setup is met in every
+mode and corner (+0.005 ns at the slow corner; -0.486 ns in run 29), and
+hold everywhere but on one scan input in shift (-0.094 ns at the fast
+corner), where the functional constraints bound the same path from the
+other side. With the tdo pad's load, which lies past the end of every
+tri-state pad's tables in the kit, and the routing check's `tool:` row,
+the whole sign-off run printed SIGNOFF OPEN: 26 checks passed,
+and routing, slack and electrical are open on their pending rows.
 `signoff/pending` lists every open item with its figure, and
-`runs/layout_run29.rst` records the run. The RTL is frozen (see below).
+`runs/layout_run33.rst` records the run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -37,9 +37,9 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 29 the
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 33 the
 latest, a whole flow from synthesis whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run29.rst`).
+`runs/signoff.csv` (`runs/layout_run33.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -49,27 +49,27 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 29 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,765 flops each (14,120), all pass | `make scan-shift`, run 29 |
-| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | +0.004 ns in func, capture and bist; +2.057 ns in shift | runs table, run 12 |
-| Setup, every mode, routed, slow corner             | met            | -0.486 ns in func, capture and bist (160 endpoints; u_writeback.count_bank[1] to u_sched.fill_named[1]); -1.279 ns in run 26 | sign-off slack, run 29 |
-| Hold, every mode, routed                           | met            | met in every mode and corner; +0.014 ns worst (capture, fast corner, tx_data[4] pin) | sign-off slack, run 29 |
-| Clock pin slew, typical corner                     | 150 ps         | 146.95 ps worst; 164.8 ps in run 26 | sign-off clocks, run 29 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 29 |
-| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 95,577 (95,326 in run 26) | sign-off size, run 29 |
-| Power, heavier load (BIST of all ten macros)       | none           | 115.14 mW; decoding 98.56 mW   | sign-off power and `make power-decoding`, run 29 |
-| Static IR drop per rail                            | 1.6%           | 1.02% (BIST); 0.94% (decoding) | sign-off ir and `make power-decoding`, run 29 |
-| Current density                                    | under 70% of DC limit | 76.7% worst (VDD Metal1 segment beside the west edge's first TopMetal1 strap, BIST at 1.25 times; 74.6% in run 26) | `make check-current-density`, run 29 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 29          |
-| Hold buffers                                       | under 8% of cell area | 1.81%                   | `make check-hold-buffers`, run 29 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 29 |
-| Detailed routing                                   | no violation   | none after 5 iterations, no antenna violation | `make route`, run 29 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,193,346 segments) | `make check-top-layer`, run 29 |
-| Global routing overflow                            | none           | none (Metal2 44.1% of capacity) | `make grt`, run 29            |
-| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.06% global     | sign-off drc and `make density`, run 29 |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 33 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 33 |
+| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.568 ns in func, capture and bist, +3.093 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (+0.004 ns in run 12 on the kit's figures) | `make ci-flow`, run 34 |
+| Setup, every mode, routed, slow corner             | met            | met, +0.005 ns worst in func, capture and bist (-0.486 ns in run 29) | sign-off slack, run 33 |
+| Hold, every mode, routed                           | met            | -0.094 ns in shift at the fast corner and -0.042 ns at the typical corner, one endpoint (rx_data[4] scan input); met elsewhere, +0.038 ns worst | sign-off slack, run 33 |
+| Clock pin slew, typical corner                     | 150 ps         | 142.39 ps worst; port skew within its limits after the gated-root ECO | sign-off clocks, run 33 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 33 |
+| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 94,802 (95,577 in run 29) | sign-off size, run 33 |
+| Power, heavier load (BIST of all ten macros)       | none           | 115.72 mW; decoding 99.40 mW | sign-off power and `make power-decoding`, run 33 |
+| Static IR drop per rail                            | 1.6%           | 1.02% (BIST); 0.93% (decoding) | sign-off ir and `make power-decoding`, run 33 |
+| Current density                                    | under 70% of DC limit | 53.3% worst (VDD Metal1 rail, BIST at 1.25 times); 76.7% in run 29 before the check's merged-node fix | `make check-current-density`, run 33 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 33          |
+| Hold buffers                                       | under 8% of cell area | 1.78%                   | `make check-hold-buffers`, run 33 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 33 |
+| Detailed routing                                   | no violation   | none after 6 iterations, no antenna violation | `make route`, run 33 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,224,430 segments) | `make check-top-layer`, run 33 |
+| Global routing overflow                            | none           | none (Metal2 44.2% of capacity) | `make grt`, run 33            |
+| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.02% global | sign-off drc and `make density`, run 33 |
 | Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 32 |
-| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 29     |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | sign-off mutants, run 29      |
+| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 33     |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | sign-off mutants, run 33      |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops (the
 sign-off tool's size check passes at a ceiling of 96,000), against the
@@ -81,7 +81,7 @@ synthesis keeps the RTL's state encodings, which the rtl check needs. Run 24
 kept every flip-flop and held 96,236 logic cells, 236 over the ceiling.
 Since run 26 synthesis keeps only the registers that it had merged with an
 equal copy (design review, finding L22), and the size and rtl checks pass
-(95,577 logic cells in run 29).
+(94,802 logic cells in run 33).
 
 ## RTL freeze
 
@@ -98,6 +98,13 @@ RTL changes since the freeze:
   ran from `new_bank` through its fanout tree and the count fields to the
   scheduler (design review, finding L25). The reference bench and the unit
   benches pass with unchanged figures.
+- Commit a3087a4: `count_bank` becomes four copies, one for each group of
+  four slots. Reason: the sign-off timing report of run 29, whose worst
+  setup paths (-0.486 ns, 32 endpoints) ran from the single copy through
+  five `sg13g2_buf_16` in series on its decoded lines. The reference
+  bench passes with unchanged figures. From commit 0a5fab4 synthesis keeps
+  `new_bank` too: with only the copies kept, it had been merged into one
+  of them in run 29, and that copy drove the whole record multiplexer.
 
 ## Building and testing
 
@@ -110,8 +117,10 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's own tests, the unit benches (I/O units,
-memory BIST, decoder, candidate latency), the sign-off tool's lock, design,
+It runs the reference model's own tests, the check of the generated
+tables and scenarios, the current-density check on its samples, the unit
+benches (I/O units, memory BIST, decoder, candidate latency), the sign-off
+tool's lock, design,
 bench, coverage and mutant checks, and the flow through detailed placement
 with its checks: timing with every constraint matched, the design checks
 (macros legal, every supply pin connected), the sign-off tool's early run
@@ -120,7 +129,8 @@ port-register check, and last a four-state reset simulation of the
 synthesized netlist in Icarus Verilog (`make four-state`). It took 62
 minutes from a clean clone with an empty HOME while two sign-off runs
 shared the machine, and 24 minutes beside a lighter load (runs 28 and 25
-in `runs/runs.rst`).
+in `runs/runs.rst`); run 34 took 28 minutes beside a power run and the
+density deck.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
@@ -155,28 +165,24 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 29 misses setup by 0.486 ns at the slow corner (160 endpoints), on
-  write-back to scheduler paths: the copy of the bank select for the count
-  fields still passes five `sg13g2_buf_16` in series that the fanout
-  repair hung on its decoded lines (0.9 ns), and weak gates drive long
-  nets (design review, finding L25). The flow's estimates before routing
-  put long nets 20 to 40% light at the slow corner, so the repairs before
-  routing leave such gates (finding L28): setup read -0.270 ns after the
-  repair at global routing and -2.621 ns on the routed chip's extraction,
-  which the ECOs took to -0.486 ns.
+- Run 33 misses hold in shift by 0.094 ns at the fast corner (0.042 ns at
+  the typical corner) on one endpoint, the scan input from `rx_data[4]` to
+  the first flop of chain 4. In func, capture and bist the constraints'
+  rx_clk to clk bound also times that path and takes precedence over the
+  one-period relaxation of SCD that those modes intend, so the last setup
+  ECO sped up its shift-mode delay cells. No delay meets both bounds; the
+  constraints must leave SCD out of that bound, which changes every
+  stage's constraints (design review, finding L32).
+- After placement, func reads -0.568 ns on the scaled wire estimates
+  (run 34), past the 5% mark of -0.48 ns that the placed design was held
+  to on the kit's figures. The routed chip meets setup.
 - The tdo pad's load, the 10 pF that the specification asks of every
   output and the pad's own pin, lies beyond the 10 pF end of the tables of
   every tri-state pad of the kit.
-- The worst supply current density in the project's check is 76.7% of
-  the DC limit at 1.25 times the BIST currents, against 70%, on a 0.26 um
-  Metal1 segment beside the first TopMetal1 strap at the west core edge,
-  whose width is that of the VDD pin stub of the cells there. The closer
-  strap pitch of run 29 did not lower it (74.6% in run 26), and whether
-  the grid solver's mesh carries rail current through the stub there has
-  not been examined (finding L29).
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
-  as wires above Metal5 (a `tool:` row, tried again in run 29).
-  `make check-top-layer` stands in and finds no signal wire above Metal5.
+  as wires above Metal5 (a `tool:` row, tried again with signoff 1.6d in
+  run 33). `make check-top-layer` stands in and finds no signal wire above
+  Metal5.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
   up to about 152 cycles.
