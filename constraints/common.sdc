@@ -189,7 +189,8 @@ if {$mode ne "shift"} {
 # functional paths that share the rx_first net. In func, bist and capture
 # the setup of SCD is relaxed by one period rather than cut, so that the
 # crossings into SCD (the lockup latches between clock trees) keep their
-# bound and every SCD keeps its hold check. make check-scan-enable reads
+# bound and every SCD keeps its hold check; only the paths from the rx
+# pins to SCD are cut there. make check-scan-enable reads
 # each mode's constraints on the final netlist and fails if any scan flop's
 # SCE is not the constant named here. The layout flow, which leaves the
 # modes free, keeps the scan-data paths as they are.
@@ -207,5 +208,16 @@ if {[llength $scan_flops] > 0} {
     set scan_data [get_pins -of_objects $scan_flops -filter "lib_pin_name == SCD"]
     set_multicycle_path -setup 2 -end -to $scan_data
     set_multicycle_path -hold 1 -end -to $scan_data
+    # The scan inputs from the rx pins reach the first SCD pin of each
+    # chain, on an rx_clk flop or, where the placement-ordered stitch puts
+    # a clk flop first (chain 4 in run 33), on a clk flop. There the
+    # crossing bound above (counted without clock latency) takes precedence
+    # over the multicycle. These SCD pins capture nothing with the scan
+    # enable low, and shift times the same wires with the tester's one
+    # clock, where their hold repair lies. With the bound kept, no delay on
+    # rx_data[4] met both it and the shift hold check in run 33 (-0.094 ns
+    # at the fast corner), so the paths from the rx pins to SCD are cut
+    # here, on every chain alike.
+    set_false_path -from $rx_inputs -to $scan_data
   }
 }

@@ -152,6 +152,23 @@ proc chain_output_hold {margin} {
   }
 }
 
+# Legalization of the given cells alone on a routed database: every other
+# placed cell is locked while the detailed placer runs.
+proc legalize_only {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $movable [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
 # Legalization, reports and database at the end of a repair stage
 proc close_repair_stage {label stage} {
   global build_dir

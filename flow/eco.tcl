@@ -50,24 +50,18 @@ proc instance_state {} {
   return $state
 }
 
-# Legalizes new and resized cells only: every other placed cell is locked
-# while the detailed placer runs.
+# Legalizes new and resized cells only.
 proc legalize_changed {before} {
   global block
-  set locked {}
+  set movable [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $before $name] ||
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set movable $name 1
+    }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  legalize_only $movable
 }
 
 # Clock pins whose slew passes the limit scaled to this corner: the driving

@@ -44,18 +44,11 @@ foreach gate [$block getInsts] {
 puts "CLOCK GATE ROOTS moved: [llength $moved]"
 
 # Legalization of the moved buffers alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+set movable [dict create]
+foreach root $moved {
+  dict set movable [$root getName] 1
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_only $movable
 
 # Reroute of the roots' nets
 set rerouted 0
