@@ -52,7 +52,7 @@ endef
 
 STAGE_SETTINGS = NUM_CORES=$(NUM_CORES) SCAN_EXCLUDE=$(SCAN_EXCLUDE) PLACE_DENSITY=$(PLACE_DENSITY)
 
-.PHONY: all synth floorplan place cts grt route eco fill gds signoff power-decoding check-ports scan-shift netlist-bist check-hold-buffers check-scan-enable check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
+.PHONY: all synth floorplan place cts grt route eco fill gds handoff signoff power-decoding check-ports scan-shift netlist-bist check-hold-buffers check-scan-enable check-top-layer check-final-ports check-current-density density timing image image-final check ci-flow early check-floorplan check-chains four-state bench test clean
 
 all: place
 
@@ -172,6 +172,39 @@ fill: eco
 gds: fill
 	$(call run_stage,6_2_gds,$(BUILD)/6_1_fill.hash flow/stream.sh flow/gds.tcl flow/finish.py,$(STAGE_SETTINGS),\
 	  flow/stream.sh $(BUILD)/6_final.odb $(BUILD)/6_final.gds,$(BUILD)/6_final.gds)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# GDS, abstract LEF, netlists, SPEF and a timing model at the slow and fast
+# corners, and each mode's constraints, in $(HANDOFF).
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_INPUTS = flow/setup.tcl flow/corners.tcl flow/handoff.tcl
+
+handoff: gds
+	$(call run_stage,7_1_extract_slow,$(BUILD)/6_2_gds.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=6_final CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/6_final_slow.spef)
+	$(call run_stage,7_1_extract_fast,$(BUILD)/6_2_gds.hash flow/setup.tcl flow/extract.tcl,$(STAGE_SETTINGS),\
+	  STAGE=6_final CORNER=fast $(OPENROAD) flow/extract.tcl,$(BUILD)/6_final_fast.spef)
+	$(call run_stage,7_2_layout,$(BUILD)/6_2_gds.hash $(HANDOFF_INPUTS),$(STAGE_SETTINGS),\
+	  VIEW=layout HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec.lef)
+	$(call run_stage,7_3_timing_slow,$(BUILD)/7_1_extract_slow.hash $(HANDOFF_INPUTS) $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  VIEW=timing CORNER=slow HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_slow.lib)
+	$(call run_stage,7_3_timing_fast,$(BUILD)/7_1_extract_fast.hash $(HANDOFF_INPUTS) $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  VIEW=timing CORNER=fast HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_fast.lib)
+	$(call run_stage,7_4_sdc_func,$(BUILD)/6_2_gds.hash $(HANDOFF_INPUTS) constraints/func.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  VIEW=sdc MODE=func HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_func.sdc)
+	$(call run_stage,7_4_sdc_shift,$(BUILD)/6_2_gds.hash $(HANDOFF_INPUTS) constraints/shift.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  VIEW=sdc MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_shift.sdc)
+	$(call run_stage,7_4_sdc_capture,$(BUILD)/6_2_gds.hash $(HANDOFF_INPUTS) constraints/capture.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  VIEW=sdc MODE=capture HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_capture.sdc)
+	$(call run_stage,7_4_sdc_bist,$(BUILD)/6_2_gds.hash $(HANDOFF_INPUTS) constraints/bist.sdc constraints/common.sdc,$(STAGE_SETTINGS),\
+	  VIEW=sdc MODE=bist HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/handoff.tcl,$(HANDOFF)/ctcdec_bist.sdc)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/ctcdec.gds
+	cp $(BUILD)/6_final_slow.spef $(HANDOFF)/ctcdec_slow.spef
+	cp $(BUILD)/6_final_fast.spef $(HANDOFF)/ctcdec_fast.spef
+	@ls -l $(HANDOFF)
 
 # Density rules of the kit's deck on the finished GDS
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py

@@ -222,7 +222,15 @@ the flop does not select, so the constraints cut the scan-data pins
 (``SCD``) of the scan flops in func, bist and capture, and their functional
 data pins (``D``) from the ``rx`` inputs in shift, where the shift hold
 repair had delayed ``rx_first`` on a segment that it shares with the
-functional paths to ``rx_ready`` and ``fb_addr``. ``make check-scan-enable``
+functional paths to ``rx_ready`` and ``fb_addr``. ``SCD`` keeps its
+hold check and a setup check one period later (a multicycle of 2), so the
+lockup latches that carry a chain from one clock tree to another stay
+bounded; only the paths from the ``rx`` pins to ``SCD`` (the scan inputs
+to the first flop of each chain) are cut in func, bist and capture. The
+crossing bound from ``rx_clk`` to ``clk`` took precedence over the
+multicycle on the chain whose first flop is a ``clk`` flop, and in run 33
+no delay on ``rx_data[4]`` met both that bound and the shift hold check
+(design review, finding L32). ``make check-scan-enable``
 reads each mode's constraints on the final database and fails unless the
 case analysis holds every scan flop's ``SCE`` pin at that constant; it
 fails on ``tests/cases/scan_enable/func_no_case.sdc``, the functional
@@ -268,6 +276,8 @@ sizing setup ECO    ``flow/eco_sizing.tcl``      ``5_8_eco_sizing.odb``
 gated tree roots    ``flow/eco_clock_gates.tcl`` ``5_9_clock_gates.odb``
 filler cells        ``flow/fill.tcl``            ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``           ``6_final.gds``
+hand-off views      ``flow/extract.tcl``,        ``handoff/``: GDS, LEF, netlists, SPEF and
+                    ``flow/handoff.tcl``         Liberty at slow and fast, SDC of each mode
 =================== ============================ ==============================================
 
 The make targets are listed below.
@@ -290,6 +300,11 @@ Target                     Action
                            hold), then gated tree roots moved beside their clock gates
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
+``handoff``                the hand-off views in ``build/flow/ctcdec/handoff/``: ``ctcdec.gds``, the
+                           abstract ``ctcdec.lef``, ``ctcdec.v`` and ``ctcdec.pg.v``, extracted
+                           ``ctcdec_slow.spef`` and ``ctcdec_fast.spef``, the timing models
+                           ``ctcdec_slow.lib`` and ``ctcdec_fast.lib`` (func constraints, one
+                           corner a session) and ``ctcdec_MODE.sdc`` for each mode
 ``signoff``                ``signoff run signoff/ctcdec.toml``, BIST of all ten macros
                            (``+test=bist_power``) as the power workload, the heavier of the two
 ``power-decoding``         power and IR drop with decoding (``+test=power``) as the workload

@@ -137,7 +137,11 @@ The layout continues past the test command with `make cts`, `make grt`,
 database under `build/flow/ctcdec/` and reruns only when the hash of its
 inputs changes. `make signoff` runs the whole sign-off on the result, and
 `make power-decoding` repeats power and IR drop with decoding as the
-workload (the whole run takes BIST of all ten macros, the heavier load). The
+workload (the whole run takes BIST of all ten macros, the heavier load).
+`make handoff` writes the hand-off views into `build/flow/ctcdec/handoff/`:
+the GDS, an abstract LEF, the netlist with and without supply pins, SPEF
+and a Liberty timing model at the slow and fast corners, and each mode's
+constraints as SDC. The
 project's own checks of the routed chip are `make scan-shift`,
 `make netlist-bist`, `make check-hold-buffers`, `make check-scan-enable`,
 `make check-final-ports`, `make check-top-layer`, `make check-current-density`
