@@ -157,80 +157,6 @@ proc extracted_limit_repair {limits} {
 }
 set ::limit_buffer_count 0
 
-# Buffer chains on failing paths
-# The setup repair at global routing can string single-load buffers in
-# series: run 33 left 11 sg13g2_buf_1 within 20 um of each other on a
-# write-back index path that missed by 0.68 ns, 1.4 ns of it in the chain.
-# Where three or more buffers each drive only the next and the chain's end
-# misses setup, all but the last are removed ahead of the setup repair,
-# and the hold repair that follows pads what hold they carried. The nets
-# joined by the removal are routed again.
-proc remove_buffer_chains {} {
-  global block
-  set next [dict create]
-  set fed [dict create]
-  foreach inst [$block getInsts] {
-    if {![chain_buffer $inst]} continue
-    set loads [output_loads $inst]
-    if {[llength $loads] == 1 && [lindex $loads 0] ne "port" && [chain_buffer [lindex $loads 0]]} {
-      dict set next [$inst getName] [[lindex $loads 0] getName]
-      dict set fed [[lindex $loads 0] getName] 1
-    }
-  }
-  set doomed {}
-  set ::chain_nets {}
-  dict for {head -} $next {
-    if {[dict exists $fed $head]} continue
-    set chain [list $head]
-    while {[dict exists $next [lindex $chain end]]} {
-      lappend chain [dict get $next [lindex $chain end]]
-    }
-    if {[llength $chain] < 3} continue
-    set tail [lindex $chain end]
-    set output [lindex [get_pins -of_objects [get_cells $tail] -filter "direction == output"] 0]
-    set slack [get_property $output slack_max]
-    if {$slack eq "" || $slack >= 0} continue
-    puts [format "BUFFER CHAIN %s to %s, %d buffers, slack %.3f ns" $head $tail [llength $chain] $slack]
-    lappend doomed {*}[lrange $chain 0 end-1]
-    lappend ::chain_nets $tail
-  }
-  puts "BUFFER CHAINS buffers removed: [llength $doomed]"
-  # remove_buffers with no argument would take every buffer of the design.
-  if {[llength $doomed]} {
-    remove_buffers {*}$doomed
-  }
-}
-
-proc chain_buffer {inst} {
-  if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && ($net eq "NULL" || [$net getSigType] ne "SIGNAL")} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc output_loads {inst} {
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [$load getInst]
-      }
-    }
-    if {[llength [[$iterm getNet] getBTerms]]} {
-      lappend loads port
-    }
-  }
-  return $loads
-}
-set ::chain_nets {}
-
 read_spef $build_dir/$::env(ECO_FROM)_$corner.spef
 report_eco ${mode}_${corner}
 
@@ -246,11 +172,13 @@ if {$corner eq "slow"} {
   # 200 ps at slow keeps a margin.
   clock_pin_slew_repair 0.20
 }
-if {$setup} {
-  remove_buffer_chains
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
-  }
+# Single-load buffer chains on failing paths were removed here ahead of
+# the setup repair in run 33, where none was found. In run 35 the first
+# one met (three buffers, -0.192 ns) stopped the stage: remove_buffers
+# within the incremental global-routing session ended in GRT-0703, and so
+# the removal was taken out (design review, finding L30).
+if {$setup && [sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
 }
 if {[sta::worst_slack_cmd min] < 0.03} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
@@ -267,16 +195,6 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach tail $::chain_nets {
-  set inst [$block findInst $tail]
-  if {$inst eq "NULL"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
     }
   }
