@@ -596,8 +596,14 @@ README.
        end misses setup, all but the last buffer, ahead of the resizer's
        repair, and route the joined nets again. Tried on run 29's routed
        database, where it took out one chain of three.
-     - in the flow since run 33, where no chain was left on a failing
-       path at the first extraction
+     - in the flow in run 33, where no chain was left on a failing path
+       at the first extraction. Taken out in run 35: the first chain
+       found (three buffers, -0.192 ns) stopped the setup ECO, since
+       ``remove_buffers`` within the incremental global-routing session
+       ended in GRT-0703. The removal done outside that session got
+       through the setup repair in a trial on run 35's routed database,
+       but the router is not told of the joined nets there, so it was
+       not taken. Open.
      - sign-off slack
    * - L31
      - The tree builder placed the history store's root buffer 276 um

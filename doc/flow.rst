@@ -245,7 +245,12 @@ at every stage.
 OpenROAD-flow-scripts synthesizes the RTL. The project's own Tcl stages then
 run in OpenROAD, each reading the previous stage's database and saving its
 own. A stage reruns when the hash of its inputs changes. The thread count is
-fixed at 12 so that runs repeat exactly (8 up to run 23).
+fixed at 12 (8 up to run 23). That does not make every stage repeat
+exactly: in run 35 global placement read run 33's unchanged power-grid
+database with the same settings, and its log differs from run 33's from
+the first iteration of the initial placement (wire length 15,067,535,640
+against 15,067,577,640 database units), so the placements and every stage
+after them differ.
 
 =================== ============================ ==============================================
 Stage               Script                       Database
@@ -419,12 +424,15 @@ the slow corner, a clock pin over 200 ps of slew (150 ps at the typical
 corner), a flop's clock pin or a lockup latch's enable, has its driver
 sized up to ``sg13g2_buf_16``, or, where the driver
 is already that and the sink hangs on a trunk with other loads, gets an
-``sg13g2_buf_4`` of its own beside it, each such sink in turn. The setup ECOs then remove chains of three or more buffers that each drive
-only the next, where the chain's end misses setup, keeping the last
-buffer. The setup repair at global routing can leave such chains: in
-run 33 eleven ``sg13g2_buf_1`` stood within 20 um of each other on a
-write-back path and took 1.4 ns of it. Only the nets whose pins were added,
-resized or moved, and the nets that a removed chain joined, lose their wires and are routed again, with every other
+``sg13g2_buf_4`` of its own beside it, each such sink in turn. The setup
+repair at global routing can leave chains of single-load buffers: in run
+33 eleven ``sg13g2_buf_1`` stood within 20 um of each other on a
+write-back path and took 1.4 ns of it. Run 33's setup ECOs removed such
+chains ahead of the repair and found none on a failing path; in run 35
+the first chain found stopped the stage (``remove_buffers`` within the
+incremental global-routing session ended in GRT-0703), and the removal
+was taken out. Only the nets whose pins were added,
+resized or moved lose their wires and are routed again, with every other
 cell locked during legalization, and the antenna check and repair are
 repeated on the new wires. Last, a gated branch's root buffer that stands over 150 um from its
 clock gate is moved beside the gate, and its two nets are routed again
