@@ -189,8 +189,8 @@ if {$mode ne "shift"} {
 # functional paths that share the rx_first net. In func, bist and capture
 # the setup of SCD is relaxed by one period rather than cut, so that the
 # crossings into SCD (the lockup latches between clock trees) keep their
-# bound and every SCD keeps its hold check; only the paths from the rx
-# pins to SCD are cut there. make check-scan-enable reads
+# bound and every SCD keeps its hold check; the paths from the rx pins to
+# SCD keep a bound of two periods there. make check-scan-enable reads
 # each mode's constraints on the final netlist and fails if any scan flop's
 # SCE is not the constant named here. The layout flow, which leaves the
 # modes free, keeps the scan-data paths as they are.
@@ -214,10 +214,15 @@ if {[llength $scan_flops] > 0} {
     # crossing bound above (counted without clock latency) takes precedence
     # over the multicycle. These SCD pins capture nothing with the scan
     # enable low, and shift times the same wires with the tester's one
-    # clock, where their hold repair lies. With the bound kept, no delay on
-    # rx_data[4] met both it and the shift hold check in run 33 (-0.094 ns
-    # at the fast corner), so the paths from the rx pins to SCD are cut
-    # here, on every chain alike.
-    set_false_path -from $rx_inputs -to $scan_data
+    # clock, where their hold repair lies. With the one-period bound, no
+    # delay on rx_data[4] met both it and the shift hold check in run 33
+    # (-0.094 ns at the fast corner). A cut (run 35) met that hold check but
+    # left the crossing with no bound, which every crossing must keep, and
+    # made the rx pins asynchronous sources to the crossing check. So these
+    # paths keep a bound of two periods, the same relaxation as the
+    # multicycle on every other SCD, on every chain alike; their hold check
+    # is the crossing's (none) into clk and the multicycle's into rx_clk.
+    set_max_delay -ignore_clock_latency -from $rx_inputs -to $scan_data \
+      [expr {2 * [shorter_period rx_clk clk]}]
   }
 }

@@ -3,17 +3,19 @@
 # ===========================================================================
 # The sizing ECO of eco_sizing.tcl once more, on the extraction of the
 # database after the gated-root stage, with setup repaired to a margin of
-# 0.1 ns. In run 35 stage 5_8 met setup in the resizer's own view
+# 0.25 ns. In run 35 stage 5_8 met setup in the resizer's own view
 # (0.000 ns), and after its reroute the sign-off extraction read -0.094 ns
 # at the slow corner (19 endpoints, from u_writeback.index[0] to the beam
 # store's word registers); on the worst path an sg13g2_nand3_1 drove
-# 102 fF in 1.14 ns. The margin covers about the shift that the reroute
-# of the touched nets made there.
+# 102 fF in 1.14 ns. With a margin of 0.1 ns this stage reached +0.103 ns
+# in its own view, and the sign-off extraction of its reroute read
+# -0.060 ns (8 endpoints, the same paths): a shift of 0.163 ns. The
+# margin of 0.25 ns covers that shift.
 
 rename repair_timing repair_timing_without_margin
 proc repair_timing {args} {
   if {[lsearch -exact $args -setup] >= 0} {
-    lappend args -setup_margin 0.1
+    lappend args -setup_margin 0.25
   }
   repair_timing_without_margin {*}$args
 }
