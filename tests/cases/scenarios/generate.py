@@ -790,8 +790,13 @@ def run_tap(small, rng):
     run.tap_dr(32, expected=IDCODE, mask=0xFFFFFFFF)
 
     # Test mode with scan enable low leaves the functional pins working.
-    # tx_data carries the chain outputs and is not compared.
+    # tx_data carries the chain outputs and is not compared. On the
+    # stitched netlist tx_data changes to the chain outputs at the TAP's
+    # update, between tx_clk edges, so the east pins are left unchecked
+    # from before test mode is entered (the bench's check of steady east
+    # pins failed here on the final netlist of run 35).
     functional = PIN_RX_READY | PIN_TX_VALID | PIN_TX_FIRST
+    run.loose_window(True)
     run.tap_ir(IR_TEST_CTRL)
     run.tap_dr(2, data_in=0b01, expected=0b00, mask=0b11)
     run.wait_clk(50)
@@ -811,6 +816,9 @@ def run_tap(small, rng):
     run.ring(cm.OP_READ_REG, cm.LM_SCALE, delay=4)
     run.tap_dr(2, data_in=0b00, expected=0b01, mask=0b11)
     run.tap_dr(2, data_in=0b00, expected=0b00, mask=0b11)
+    # tx_data returns to the transmitter at that update, between tx_clk
+    # edges; the check resumes after two tx_clk periods.
+    run.wait_clk(4)
     run.loose_window(False)
 
     # decoding is undisturbed after test
