@@ -627,8 +627,12 @@ README.
        the bound, leaving shift hold at -0.094 ns (fast) and -0.042 ns
        (typical). No delay meets both bounds at the slow and fast corners.
      - moderate
-     - Not fixed yet. The SCD pins must be left out of that bound where
-       the scan enable is low, which changes every stage's constraints
-       and waits for the next whole run.
+     - Open. Run 35 cut these paths in func, capture and bist: hold was
+       met in every mode and corner, but the sign-off's constrained and
+       crossing checks failed, since every crossing must keep a bound.
+       From commit 5646c9d they keep a bound of two periods (19.23 ns),
+       the relaxation of the other SCD pins; the early run on run 37's
+       placement passes constrained (33 of 33). Not yet judged on a
+       routed layout.
      - open
      - sign-off slack (hold, shift)

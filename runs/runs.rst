@@ -267,3 +267,33 @@ kit's figures:
    balance  1766 to 1766 flops, 0.00% (limit 2%), 8 lockups in all
    ci-flow: passed in 899 s
    tests: 10 passed, 0 failed
+
+Run 35 reruns the flow from placement on run 33's power grid with the
+rx-pin SCD paths cut in func, capture and bist, the buffer-chain removal
+taken out of the setup ECOs and a last sizing ECO, stage 5_10, with a
+0.1 ns margin (run record "Scan inputs cut from the crossing bound, last
+sizing ECO"). Its whole sign-off with ``--record`` wrote the row of
+``runs/signoff.csv`` and gave SIGNOFF FAIL: hold met in every mode and
+corner (+0.029 ns), setup -0.060 ns at the slow corner, and the
+constrained, crossing and gate-level checks failed, the first two on the
+cut and the third on a bench fault in the tap scenario. Run 36, ``make
+test`` from a clean clone at commit 352a0a6, was not seen to its end.
+
+Run 37 reruns the whole flow from synthesis at commit 5646c9d, with a
+bound of two periods on the rx-pin SCD paths in place of the cut and the
+last ECO's margin at 0.25 ns. The sign-off tool's early run on its
+placement passed constrained (33 of 33), exceptions and sdc. Its
+detailed routing ended with no violation after 10 iterations (521 after
+the first, 4,950 s), and its first setup ECO read -0.125 ns at the slow
+corner on the routed extraction (run 35: -0.610 ns). The run was stopped
+in that ECO, before fill, GDS and sign-off; its figures are not final.
+
+Run 38, ``make test`` from a clean clone with an empty HOME at commit
+a1016f0, passed beside run 37's routing:
+
+.. code-block:: text
+
+   PASS  signoff  786 s
+   PASS  flow  1734 s
+   PASS  four_state  39 s
+   tests: 10 passed, 0 failed

@@ -52,8 +52,8 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 33 |
 | Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 33 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.568 ns in func, capture and bist, +3.093 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (+0.004 ns in run 12 on the kit's figures) | `make ci-flow`, run 34 |
-| Setup, every mode, routed, slow corner             | met            | met, +0.005 ns worst in func, capture and bist (-0.486 ns in run 29) | sign-off slack, run 33 |
-| Hold, every mode, routed                           | met            | -0.094 ns in shift at the fast corner and -0.042 ns at the typical corner, one endpoint (rx_data[4] scan input); met elsewhere, +0.038 ns worst | sign-off slack, run 33 |
+| Setup, every mode, routed, slow corner             | met            | -0.060 ns in func, capture and bist, 8 endpoints (+0.005 ns in run 33) | sign-off slack, run 35 |
+| Hold, every mode, routed                           | met            | met, +0.029 ns worst (run 33: -0.094 ns on the rx_data[4] scan input in shift) | sign-off slack, run 35 |
 | Clock pin slew, typical corner                     | 150 ps         | 142.39 ps worst; port skew within its limits after the gated-root ECO | sign-off clocks, run 33 |
 | Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 33 |
 | Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 94,802 (95,577 in run 29) | sign-off size, run 33 |
@@ -169,14 +169,18 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 33 misses hold in shift by 0.094 ns at the fast corner (0.042 ns at
-  the typical corner) on one endpoint, the scan input from `rx_data[4]` to
-  the first flop of chain 4. In func, capture and bist the constraints'
-  rx_clk to clk bound also times that path and takes precedence over the
-  one-period relaxation of SCD that those modes intend, so the last setup
-  ECO sped up its shift-mode delay cells. No delay meets both bounds; the
-  constraints must leave SCD out of that bound, which changes every
-  stage's constraints (design review, finding L32).
+- Run 35, from placement with the rx-pin scan-data paths cut in func,
+  capture and bist, met hold in every mode and corner (+0.029 ns) and
+  missed setup by 0.060 ns at the slow corner (8 endpoints), but its
+  sign-off failed the constrained and crossing checks on that cut and the
+  gate-level tap test on a bench fault (`runs/layout_run35.rst`). The
+  constraints now bound those paths to two periods, the tap scenario
+  leaves the east pins unchecked in test mode, and the last ECO repairs
+  to a 0.25 ns margin. Run 37, a whole flow with these changes, was
+  stopped in its first setup ECO (-0.125 ns on the routed extraction),
+  so these fixes are not yet judged on a routed layout. The figures in
+  the table above remain run 33's where no later run gave one
+  (design review, finding L32).
 - After placement, func reads -0.568 ns on the scaled wire estimates
   (run 34), past the 5% mark of -0.48 ns that the placed design was held
   to on the kit's figures. The routed chip meets setup.
