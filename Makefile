@@ -228,9 +228,10 @@ density: gds
 # ---------------------------------------------------------------------------
 
 # The whole sign-off with BIST of all ten macros as the power workload,
-# then power and IR drop with decoding as the workload.
+# its figures written to runs/signoff.csv. make power-decoding runs power
+# and IR drop with decoding as the workload.
 signoff: gds
-	signoff run signoff/ctcdec.toml --out build/signoff/ctcdec
+	signoff run signoff/ctcdec.toml --record --out build/signoff/ctcdec
 
 power-decoding: gds
 	signoff run signoff/ctcdec.toml --only power,ir -D load=power -D from=sustained_start_ns -D to=sustained_end_ns \
