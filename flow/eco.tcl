@@ -168,16 +168,25 @@ extracted_limit_repair $build_dir/reports/${to}_${mode}_${corner}.txt.limits
 repair_design_without_diode_nets -slew_margin 10 -cap_margin 10
 if {$corner eq "slow"} {
   # Clock pin slews are judged at the typical corner (150 ps). The routed
-  # chip's worst clock pin read 346 ps at slow for 233 ps at typical, so
-  # 200 ps at slow keeps a margin.
-  clock_pin_slew_repair 0.20
+  # chip's worst clock pin read 346 ps at slow for 233 ps at typical
+  # (run 20), but in run 39 u_writeback.stream_hold[88] read 188 ps at slow
+  # and 152.5 ps at typical, behind an sg13g2_buf_16 with six loads: a
+  # ratio of 1.23, under which 200 ps at slow is no margin. 175 ps at slow
+  # is 142 ps at typical at that ratio.
+  clock_pin_slew_repair 0.175
 }
 # Single-load buffer chains on failing paths were removed here ahead of
 # the setup repair in run 33, where none was found. In run 35 the first
 # one met (three buffers, -0.192 ns) stopped the stage: remove_buffers
 # within the incremental global-routing session ended in GRT-0703, and so
 # the removal was taken out (design review, finding L30).
-if {$setup && [sta::worst_slack_cmd max] < 0} {
+# A stage that repairs setup to a margin (eco_final.tcl) sets
+# ::eco_setup_margin: in run 39 stage 5_10 opened at +0.107 ns, under its
+# 0.25 ns margin, and did nothing, since the repair ran only below zero.
+if {![info exists ::eco_setup_margin]} {
+  set ::eco_setup_margin 0.0
+}
+if {$setup && [sta::worst_slack_cmd max] < $::eco_setup_margin} {
   repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
 }
 if {[sta::worst_slack_cmd min] < 0.03} {
@@ -207,11 +216,17 @@ dict for {name net} $touched {
 puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
+# With no net touched the routing is the input's, and the detailed router
+# is not run: in run 39 it took 712 to 967 s in each of the five stages
+# that changed nothing.
 set route_args [list -output_drc $build_dir/reports/${to}_drc.rpt -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna repair on the new wires
-antenna_rounds $route_args $build_dir/reports/${to}_antennas.txt
+if {[dict size $touched] > 0} {
+  detailed_route {*}$route_args
+  # Antenna repair on the new wires
+  antenna_rounds $route_args $build_dir/reports/${to}_antennas.txt
+} else {
+  puts "ECO detailed routing skipped: no net touched"
+}
 
 # Timing with the new nets estimated, for the log
 estimate_parasitics -placement

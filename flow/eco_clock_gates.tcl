@@ -65,9 +65,15 @@ foreach root $moved {
 puts "CLOCK GATE nets rerouted: $rerouted"
 global_route -end_incremental
 
+# With no root moved the routing is the input's (run 39: 712 s of
+# detailed routing for no change).
 set route_args [list -output_drc $build_dir/reports/5_9_clock_gates_drc.rpt -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
-antenna_rounds $route_args $build_dir/reports/5_9_clock_gates_antennas.txt
+if {$rerouted > 0} {
+  detailed_route {*}$route_args
+  antenna_rounds $route_args $build_dir/reports/5_9_clock_gates_antennas.txt
+} else {
+  puts "CLOCK GATE detailed routing skipped: no net rerouted"
+}
 
 estimate_parasitics -placement
 report_stage_timing clock_gates_estimated

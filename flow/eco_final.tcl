@@ -12,6 +12,11 @@
 # -0.060 ns (8 endpoints, the same paths): a shift of 0.163 ns. The
 # margin of 0.25 ns covers that shift.
 
+# eco.tcl runs the setup repair wherever the worst slack is under this
+# margin, not only under zero (run 39: the stage opened at +0.107 ns and,
+# before that change, did nothing).
+set ::eco_setup_margin 0.25
+
 rename repair_timing repair_timing_without_margin
 proc repair_timing {args} {
   if {[lsearch -exact $args -setup] >= 0} {
