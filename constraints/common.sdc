@@ -222,7 +222,13 @@ if {[llength $scan_flops] > 0} {
     # paths keep a bound of two periods, the same relaxation as the
     # multicycle on every other SCD, on every chain alike; their hold check
     # is the crossing's (none) into clk and the multicycle's into rx_clk.
-    set_max_delay -ignore_clock_latency -from $rx_inputs -to $scan_data \
+    # The bound starts at the clock rx_clk, whose input delays launch the
+    # rx pins, and not at the pins: a bound from the pins made them
+    # asynchronous sources to the crossing check as the cut had (run 39,
+    # 148 crossings unlisted in func and bist). It also covers the paths
+    # from rx_clk flops and lockup latches to SCD, which capture nothing
+    # with the scan enable low, as the multicycle above does.
+    set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to $scan_data \
       [expr {2 * [shorter_period rx_clk clk]}]
   }
 }

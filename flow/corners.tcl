@@ -101,7 +101,7 @@ proc report_stage_timing {label} {
 # ahead of a pad, so delay cells go on the output register's own net, until
 # the slack at the pin reaches the margin. Placed there, they stay out of
 # the boundary-scan and scan-out paths that share the pad.
-proc pad_output_hold {ports margin} {
+proc pad_output_hold {ports margin {estimate 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach port $ports {
     set register [get_cells "u_core.u_tx.$port\$*"]
@@ -121,7 +121,10 @@ proc pad_output_hold {ports margin} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $loads \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
-      estimate_parasitics -placement
+      # An ECO session keeps its extraction (estimate 0).
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
     }
     puts [format "PAD HOLD %s slack %.3f after %d delay cells" $port $slack $added]
   }
@@ -146,7 +149,10 @@ proc chain_output_hold {margin} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $input \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
-      estimate_parasitics -placement
+      # An ECO session keeps its extraction (estimate 0).
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
     }
     puts [format "CHAIN HOLD %s slack %.3f after %d delay cells" $port $slack $added]
   }
