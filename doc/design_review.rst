@@ -631,8 +631,67 @@ README.
        met in every mode and corner, but the sign-off's constrained and
        crossing checks failed, since every crossing must keep a bound.
        From commit 5646c9d they keep a bound of two periods (19.23 ns),
-       the relaxation of the other SCD pins; the early run on run 37's
-       placement passes constrained (33 of 33). Not yet judged on a
-       routed layout.
+       the relaxation of the other SCD pins. In run 39 hold was met in
+       every mode and corner at the registers and setup everywhere, and
+       constrained passed (33 of 33), but the bound, set from the rx pins,
+       again made them asynchronous sources to the crossing check (148
+       crossings unlisted in func and bist). The bound now starts at the
+       clock rx_clk (finding L36).
      - open
      - sign-off slack (hold, shift)
+   * - L33
+     - The last sizing ECO (stage 5_10) repairs setup to a 0.25 ns margin,
+       but ``flow/eco.tcl`` called the resizer's setup repair only where
+       the worst slack was below zero. In run 39 the stage opened at
+       +0.107 ns and changed nothing, so the margin acts only on a
+       database that already misses.
+     - minor
+     - The setup repair runs wherever the worst slack is under the
+       stage's margin (``::eco_setup_margin``, 0.25 ns in stage 5_10,
+       zero elsewhere).
+     - in the flow from commit 4facf18, not yet run
+     - sign-off slack
+   * - L34
+     - The slow-corner ECOs size up the drivers of clock pins over 200 ps
+       at slow, taken as a margin on the 150 ps limit at typical from the
+       ratio of run 20 (346 ps to 233 ps). In run 39 two pins of
+       ``u_writeback.stream_hold[88]``, behind an ``sg13g2_buf_16`` with
+       six loads, read 188 ps at slow and 152.5 ps at typical (a ratio of
+       1.23), and sign-off clocks failed on them in every mode.
+     - moderate
+     - The limit at slow is 175 ps (142 ps at typical at that ratio);
+       behind a driver that is already the strongest, each sink over the
+       limit takes a buffer of its own, as before.
+     - in the flow from commit 4facf18, not yet run
+     - sign-off clocks (slew)
+   * - L35
+     - The tx output registers' hold at the pins is repaired before
+       routing, to 0.1 ns on placement estimates, with delay cells on the
+       register's own net, since the resizer does not buffer ahead of a
+       pad. No routed ECO repeated it, and in run 39 ``tx_data[0]`` read
+       -0.031 ns at the fast corner in func and bist on the sign-off
+       extraction; stage 5_4 saw the same figure, inserted 13 hold
+       buffers elsewhere and left it (RSZ-0064).
+     - moderate
+     - The fast-corner ECO in func adds delay cells on the output
+       register's net until each tx pin has 0.05 ns of hold slack, read
+       on the session's extraction.
+     - in the flow from commit 6ed8e38, not yet run in a whole flow (a
+       trial of the ECO on run 39's database reached +0.226 ns at
+       ``tx_data[0]`` with one delay cell)
+     - sign-off slack (output hold)
+   * - L36
+     - A bound set from the rx pins (``set_max_delay -from`` the ports)
+       makes the crossing check take them as asynchronous sources, as a
+       cut did: in run 39 148 crossings from the rx pins to the rx_clk
+       registers were unlisted in func and bist.
+     - moderate
+     - The two-period bound on the scan-data paths starts at the clock
+       rx_clk, which launches the rx pins through their input delays, and
+       so covers the paths from rx_clk registers and lockup latches to
+       SCD too; these capture nothing with the scan enable low, which
+       ``make check-scan-enable`` shows. On run 39's layout the crossing
+       check then passed (17 of 17, a run of its own with ``--only``).
+     - in the constraints from commit 6ed8e38, not yet run on a new
+       layout
+     - sign-off crossings

@@ -422,8 +422,9 @@ ones: in run 23 the frame buffer's ``A_DIN[13]`` net ran 1,145 um for a
 against 1.72 ns extracted. So every net over its slew or capacitance limit
 in the extracted view gets an ``sg13g2_buf_8`` beside its driver that takes
 all its loads; nets on the pads' board side keep the pads' own limits. At
-the slow corner, a clock pin over 200 ps of slew (150 ps at the typical
-corner), a flop's clock pin or a lockup latch's enable, has its driver
+the slow corner, a clock pin over 175 ps of slew (150 ps at the typical
+corner; run 39 read 188 ps at slow for 152.5 ps at typical on one pin),
+a flop's clock pin or a lockup latch's enable, has its driver
 sized up to ``sg13g2_buf_16``, or, where the driver
 is already that and the sink hangs on a trunk with other loads, gets an
 ``sg13g2_buf_4`` of its own beside it, each such sink in turn. The setup
@@ -433,10 +434,16 @@ write-back path and took 1.4 ns of it. Run 33's setup ECOs removed such
 chains ahead of the repair and found none on a failing path; in run 35
 the first chain found stopped the stage (``remove_buffers`` within the
 incremental global-routing session ended in GRT-0703), and the removal
-was taken out. Only the nets whose pins were added,
+was taken out. At the fast corner in func, each tx output pin whose hold
+slack is under 0.05 ns gets delay cells on its output register's net, as
+the hold stage before routing does, since the resizer does not buffer
+ahead of a pad (run 39: ``tx_data[0]`` at -0.031 ns after routing). A
+stage that repairs setup to a margin runs the repair wherever the slack
+is under that margin. Only the nets whose pins were added,
 resized or moved lose their wires and are routed again, with every other
 cell locked during legalization, and the antenna check and repair are
-repeated on the new wires. Last, a gated branch's root buffer that stands over 150 um from its
+repeated on the new wires; a stage that touched no net skips the detailed
+router (712 to 967 s a stage in run 39). Last, a gated branch's root buffer that stands over 150 um from its
 clock gate is moved beside the gate, and its two nets are routed again
 (``flow/eco_clock_gates.tcl``). The tree builder places such a root among
 its sinks: in run 33 the history store's root stood 276 um from its

@@ -14,22 +14,22 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 The design is not signed off. Run 20 carried it from synthesis through
 clock trees, repair, global and detailed routing, ECOs, filler cells and a
 GDS with seal ring and fill, and then through the whole sign-off run
-(`make signoff`). Runs 21 to 29 reworked the ECOs, the power workloads,
-the metal fill, synthesis, the clock branches and the power grid. Run 33
-reran the whole flow from synthesis with one copy of the write-back
-unit's count-field bank select for each group of slots (an RTL change
-after the freeze, below), slow-corner wire estimates scaled to the
-extraction, buffer-chain removal in the setup ECOs and a last ECO that
-moves a gated tree's root beside its clock gate. Setup is met in every
-mode and corner (+0.005 ns at the slow corner; -0.486 ns in run 29), and
-hold everywhere but on one scan input in shift (-0.094 ns at the fast
-corner), where the functional constraints bound the same path from the
-other side. With the tdo pad's load, which lies past the end of every
-tri-state pad's tables in the kit, and the routing check's `tool:` row,
-the whole sign-off run printed SIGNOFF OPEN: 26 checks passed,
-and routing, slack and electrical are open on their pending rows.
-`signoff/pending` lists every open item with its figure, and
-`runs/layout_run33.rst` records the run. The RTL is frozen (see below).
+(`make signoff`). Runs 21 to 35 reworked the ECOs, the power workloads,
+the metal fill, synthesis, the clock branches, the power grid and the
+scan-input constraints. Run 39 reran the whole flow from synthesis in an
+empty build folder. Setup is met in every mode and corner (+0.107 ns at
+the slow corner; -0.060 ns in run 35), and hold at every register. Its
+whole sign-off printed SIGNOFF FAIL: 24 checks passed, electrical and
+routing are open on their pending rows, and three checks failed off the
+pending list: output hold at `tx_data[0]` at the fast corner (-0.031 ns),
+148 crossings from the rx pins that a bound set from the pins made
+asynchronous to the crossing check, and clock pin slew at the typical
+corner (152.53 ps on 2 pins, limit 150 ps). Each now has a fix in the
+constraints or the ECO stages, not yet run in a whole flow; the
+constraint fix passed the crossing, constrained, exception and SDC checks
+on run 39's layout. `signoff/pending` lists every open item with its
+figure, and `runs/layout_run39.rst` records the run. The RTL is frozen
+(see below).
 
 ## Targets and results
 
@@ -37,9 +37,9 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 33 the
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 39 the
 latest, a whole flow from synthesis whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run33.rst`).
+`runs/signoff.csv` (`runs/layout_run39.rst`).
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -49,27 +49,27 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 55,343 candidates | `tests/unit/latency`       |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 33 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 33 |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 39 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 39 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.568 ns in func, capture and bist, +3.093 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (+0.004 ns in run 12 on the kit's figures) | `make ci-flow`, run 34 |
-| Setup, every mode, routed, slow corner             | met            | -0.060 ns in func, capture and bist, 8 endpoints (+0.005 ns in run 33) | sign-off slack, run 35 |
-| Hold, every mode, routed                           | met            | met, +0.029 ns worst (run 33: -0.094 ns on the rx_data[4] scan input in shift) | sign-off slack, run 35 |
-| Clock pin slew, typical corner                     | 150 ps         | 142.39 ps worst; port skew within its limits after the gated-root ECO | sign-off clocks, run 33 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 33 |
-| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 94,802 (95,577 in run 29) | sign-off size, run 33 |
-| Power, heavier load (BIST of all ten macros)       | none           | 115.72 mW; decoding 99.40 mW | sign-off power and `make power-decoding`, run 33 |
-| Static IR drop per rail                            | 1.6%           | 1.02% (BIST); 0.93% (decoding) | sign-off ir and `make power-decoding`, run 33 |
-| Current density                                    | under 70% of DC limit | 53.3% worst (VDD Metal1 rail, BIST at 1.25 times); 76.7% in run 29 before the check's merged-node fix | `make check-current-density`, run 33 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 33          |
-| Hold buffers                                       | under 8% of cell area | 1.78%                   | `make check-hold-buffers`, run 33 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 33 |
-| Detailed routing                                   | no violation   | none after 6 iterations, no antenna violation | `make route`, run 33 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,224,430 segments) | `make check-top-layer`, run 33 |
-| Global routing overflow                            | none           | none (Metal2 44.2% of capacity) | `make grt`, run 33            |
-| DRC, the kit's main deck with density rules        | no marker      | none; Metal2 43.02% global | sign-off drc and `make density`, run 33 |
+| Setup, every mode, routed, slow corner             | met            | met, +0.107 ns worst (run 35: -0.060 ns) | sign-off slack, run 39 |
+| Hold, every mode, routed                           | met            | met at every register (run 35: +0.029 ns worst); output hold at tx_data[0] -0.031 ns at the fast corner in func and bist | sign-off slack, run 39 |
+| Clock pin slew, typical corner                     | 150 ps         | 152.53 ps on 2 of 14,590 pins, u_writeback.stream_hold[88] (run 33: 142.39 ps worst); port skew within its limits | sign-off clocks, run 39 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 39 |
+| Logic cells, buffers and ties aside                | 96,000 (1.5 times the plan) | 94,802 (95,577 in run 29) | sign-off size, run 39 |
+| Power, heavier load (BIST of all ten macros)       | none           | 115.51 mW; decoding 99.40 mW in run 33 | sign-off power, run 39; `make power-decoding`, run 33 |
+| Static IR drop per rail                            | 1.6%           | 1.03% VDD, 0.97% VSS (BIST); 0.93% (decoding, run 33) | sign-off ir, run 39; `make power-decoding`, run 33 |
+| Current density                                    | under 70% of DC limit | 58.1% worst (VDD Metal1 rail, BIST at 1.25 times; 53.3% in run 33) | the check of `make check-current-density` on the sign-off's IR output, run 39 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 39          |
+| Hold buffers                                       | under 8% of cell area | 1.58% (2,038 cells)     | `make check-hold-buffers`, run 39 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 39 |
+| Detailed routing                                   | no violation   | none after 7 iterations (39,990 after the first), none after two antenna rounds | `make route`, run 39 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,216,010 segments) | `make check-top-layer`, run 39 |
+| Global routing overflow                            | none           | none (Metal2 44.28% of capacity) | `make grt`, run 39           |
+| DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 39 |
 | Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 32 |
-| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 33     |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | sign-off mutants, run 33      |
+| RTL line and branch coverage                       | 90%            | 99.0% lines, 97.5% branches    | sign-off coverage, run 39     |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | sign-off mutants, run 39      |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops (the
 sign-off tool's size check passes at a ceiling of 96,000), against the
@@ -169,27 +169,30 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 35, from placement with the rx-pin scan-data paths cut in func,
-  capture and bist, met hold in every mode and corner (+0.029 ns) and
-  missed setup by 0.060 ns at the slow corner (8 endpoints), but its
-  sign-off failed the constrained and crossing checks on that cut and the
-  gate-level tap test on a bench fault (`runs/layout_run35.rst`). The
-  constraints now bound those paths to two periods, the tap scenario
-  leaves the east pins unchecked in test mode, and the last ECO repairs
-  to a 0.25 ns margin. Run 37, a whole flow with these changes, was
-  stopped in its first setup ECO (-0.125 ns on the routed extraction),
-  so these fixes are not yet judged on a routed layout. The figures in
-  the table above remain run 33's where no later run gave one
-  (design review, finding L32).
+- Run 39, a whole flow from synthesis, met setup in every mode and corner
+  (+0.107 ns) and hold at every register, and its sign-off failed three
+  checks (`runs/layout_run39.rst`): output hold at `tx_data[0]` at the
+  fast corner (-0.031 ns, design review, finding L35), crossings from the
+  rx pins (finding L36) and clock pin slew at the typical corner
+  (152.53 ps, finding L34). The fast-corner ECO now repairs output hold at
+  the tx pins, the scan-data bound starts at the clock rx_clk, and the
+  slow-corner ECOs size clock drivers from 175 ps at slow; the last ECO's
+  margin now applies above zero too (finding L33). None of these is yet
+  run in a whole flow; the constraint change passed the crossing,
+  constrained, exception and SDC checks on run 39's layout, and a trial of
+  the output-hold ECO on run 39's database reached +0.226 ns.
 - After placement, func reads -0.568 ns on the scaled wire estimates
   (run 34), past the 5% mark of -0.48 ns that the placed design was held
   to on the kit's figures. The routed chip meets setup.
-- The tdo pad's load, the 10 pF that the specification asks of every
-  output and the pad's own pin, lies beyond the 10 pF end of the tables of
-  every tri-state pad of the kit.
+- The tdo pad's load, 10.35 pF (the 10 pF board load and the pad's own
+  pin), lies beyond the 10 pF end of the tables of every tri-state and
+  bidirectional pad of the kit. The specification's limit gives every
+  port 10 pF through its catch-all port entry, while the requirements give
+  10 pF to the east outputs only and no load to the north pins, so the
+  item stays open against the limit as written.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
   as wires above Metal5 (a `tool:` row, tried again with signoff 1.6d in
-  run 33). `make check-top-layer` stands in and finds no signal wire above
+  runs 33, 35 and 39). `make check-top-layer` stands in and finds no signal wire above
   Metal5.
 - Back-to-back frames of one channel cost 125.6 cycles on average, within
   the 128-cycle goal, but single frames with many duplicates or pushes take
