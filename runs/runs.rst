@@ -51,6 +51,11 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 32  CI, clean clone, commit 164a9aa  ci-flow   -0.236   -1.167   -0.655                             9 steps passed; chains 1,765
 33  scaled estimates, gated roots    signoff   +0.005   0        -0.094 0        40,318  2,117,403  Scaled estimates, count-field copies and gated tree roots
 34  CI, clean clone, commit a2a3998  ci-flow   -0.568   -18.812  -0.668                             10 steps passed; chains 1,766
+35  rx-pin SCD cut, last sizing ECO  signoff   -0.060   -0.244   +0.029 0                2,112,370  Scan inputs cut from the crossing bound, last sizing ECO
+38  CI, clean clone, commit a1016f0  ci-flow                                                        10 steps passed
+39  two-period SCD bound, whole flow signoff   +0.107   0        -0.031 0        39,990  2,122,380  Whole flow with the two-period scan-input bound and 0.25 ns margin
+40  CI, clean clone, commit fe0fefa  ci-flow   -0.568   -18.812  -0.668                             10 steps passed; chains 1,766
+41  CI, clean clone, commit 6ed8e38  ci-flow   -0.568   -18.812  -0.668                             10 steps passed; SCD bound from rx_clk
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -297,3 +302,50 @@ a1016f0, passed beside run 37's routing:
    PASS  flow  1734 s
    PASS  four_state  39 s
    tests: 10 passed, 0 failed
+
+Run 39 reruns the whole flow from synthesis in an empty build folder at
+commit fe0fefa, with the two-period bound on the rx-pin SCD paths, the
+tap scenario's unchecked window and the last ECO's margin at 0.25 ns (run
+record "Whole flow with the two-period scan-input bound and 0.25 ns
+margin"). Global routing had no overflow, detailed routing ended with no
+violation, and the first setup ECO opened at -0.125 ns on the routed
+extraction; after the ECO stages setup read +0.107 ns at the slow corner,
+and the last ECO, whose margin applied only below zero, changed nothing.
+Its whole sign-off with ``--record`` wrote the row of
+``runs/signoff.csv``: SIGNOFF FAIL, with setup met in every mode and corner
+(+0.107 ns), hold met at every register, and three checks failed off the
+pending list: output hold at ``tx_data[0]`` at the fast corner
+(-0.031 ns), 148 unlisted crossings from the rx pins, set off by the
+bound's start at the pins, and clock pin slew at the typical corner
+(152.53 ps on 2 pins). Each has a fix in the constraints or the ECO
+stages, not yet run in a whole flow.
+
+Run 40 is ``make test`` from a clean clone with an empty HOME at commit
+fe0fefa, at the lowest scheduling priority beside run 39's synthesis,
+placement and routing:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.568 tns=-18.812 whs=-0.668
+   balance  1766 to 1766 flops, 0.00% (limit 2%), 8 lockups in all
+   PASS  signoff  502 s
+   PASS  flow  1482 s
+   PASS  four_state  43 s
+   tests: 10 passed, 0 failed
+   ci rc=0 in 2714 s
+
+Run 41 is ``make test`` from a clean clone with an empty HOME at commit
+6ed8e38, which carries the constraint and ECO fixes of run 39's sign-off
+(the ECO changes are not reached by the test command), beside run 39's
+sign-off and a trial of the output-hold ECO:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.568 tns=-18.812 whs=-0.668
+   PASS  constrained  33 of 33 items passed
+   balance  1766 to 1766 flops, 0.00% (limit 2%), 8 lockups in all
+   PASS  signoff  507 s
+   PASS  flow  1218 s
+   PASS  four_state  30 s
+   tests: 10 passed, 0 failed
+   ci rc=0 in 2374 s

@@ -130,7 +130,7 @@ synthesized netlist in Icarus Verilog (`make four-state`). It took 62
 minutes from a clean clone with an empty HOME while two sign-off runs
 shared the machine, and 24 minutes beside a lighter load (runs 28 and 25
 in `runs/runs.rst`); run 34 took 28 minutes beside a power run and the
-density deck.
+density deck, and run 41 40 minutes beside a sign-off run.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
