@@ -33,6 +33,115 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Tree buffers across a macro from their loads
+# The tree builder is obstruction aware by default: a buffer that it puts
+# inside a macro is moved to the macro's nearer edge. In run 48 the
+# buffers of the channel east of the bigram and unigram column (x 2,221
+# to 2,557 um) were so moved to its west edge, 400 um from their loads,
+# and 27 tree nets crossed a macro. One of them, clknet_8_236, was routed
+# around the column's south end (0.835 pF), and its leaves came 1.2 ns
+# late, which broke hold on the scan paths into the output queue. A
+# buffer whose every load lies across one macro, along the straight line
+# from the buffer, is moved to its loads' centre, with its dummy loads,
+# unless that centre lies in a macro; its parent may then follow, so that
+# one net, with one load, crosses the macro.
+proc segment_crosses_box {x0 y0 x1 y1 box} {
+  set t0 0.0
+  set t1 1.0
+  set dx [expr {double($x1 - $x0)}]
+  set dy [expr {double($y1 - $y0)}]
+  foreach {p q} [list [expr {-$dx}] [expr {$x0 - [$box xMin]}] $dx [expr {[$box xMax] - $x0}] \
+                      [expr {-$dy}] [expr {$y0 - [$box yMin]}] $dy [expr {[$box yMax] - $y0}]] {
+    if {$p == 0} {
+      if {$q <= 0} { return 0 }
+      continue
+    }
+    set t [expr {$q / $p}]
+    if {$p < 0} {
+      if {$t > $t1} { return 0 }
+      if {$t > $t0} { set t0 $t }
+    } else {
+      if {$t < $t0} { return 0 }
+      if {$t < $t1} { set t1 $t }
+    }
+  }
+  return [expr {$t1 - $t0 > 1e-6}]
+}
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_buffers_across_macros {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set moved 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set count 0
+    foreach driver [$block getInsts] {
+      if {![string match clkbuf_* [$driver getName]]} continue
+      set out ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+      }
+      if {$out eq ""} continue
+      lassign [inst_center $driver] bx by
+      set loads {}
+      set dummies {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+          lappend dummies $inst
+        } else {
+          lappend loads $inst
+        }
+      }
+      if {[llength $loads] == 0} continue
+      set across 0
+      foreach box $macros {
+        set all 1
+        foreach inst $loads {
+          lassign [inst_center $inst] lx ly
+          if {![segment_crosses_box $bx $by $lx $ly $box]} { set all 0; break }
+        }
+        if {$all} { set across 1; break }
+      }
+      if {!$across} continue
+      set sx 0
+      set sy 0
+      foreach inst $loads {
+        lassign [inst_center $inst] lx ly
+        incr sx $lx
+        incr sy $ly
+      }
+      set cx [expr {$sx / [llength $loads]}]
+      set cy [expr {$sy / [llength $loads]}]
+      set inside 0
+      foreach box $macros {
+        if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} { set inside 1 }
+      }
+      if {$inside} continue
+      set dx [expr {$cx - $bx}]
+      set dy [expr {$cy - $by}]
+      foreach inst [concat [list $driver] $dummies] {
+        lassign [$inst getLocation] ix iy
+        $inst setLocation [expr {$ix + $dx}] [expr {$iy + $dy}]
+      }
+      puts [format "CLOCK BUFFER ACROSS MACRO %s: %d loads, moved %.1f um" \
+        [$driver getName] [llength $loads] [expr {hypot($dx, $dy) / $dbu}]]
+      incr count
+    }
+    incr moved $count
+    if {$count == 0} break
+  }
+  puts "CLOCK BUFFERS ACROSS MACROS: $moved moved"
+}
+clock_buffers_across_macros
+
 # Clock buffers over the fanout limit
 # The tree builder left the ring_clk root buffer with 32 loads against the
 # limit of 8. Such loads are split by position into groups of at most 8,
