@@ -551,7 +551,10 @@ defined twice in the BLIF, while Verilator's lint finds no net with two
 drivers), so no survivor was tried for equivalence, and the survivors
 include the ``equal_pair`` compare that the prover showed equivalent
 before, a reset of ``history_we`` and the ``flush`` arm of the
-scheduler's ``wb_start``. These three have no test yet. Line numbers are
+scheduler's ``wb_start``. Run again on a later revision with the same RTL
+and testbench, the check gives the same figures and survivors. No sequence
+at the pins can show the last two, as the last two rows of the table and
+the paragraphs on them explain, so they have no test. Line numbers are
 those of the current RTL.
 
 .. list-table::
@@ -570,7 +573,7 @@ those of the current RTL.
      - ``sorted_key[i] != KEY_NONE`` stuck at 1 in the payload data of
        entry 7
      - redundant term
-   * - ``beam_writeback``, 1117
+   * - ``beam_writeback``, 1182
      - the release step no longer clears ``released_forced[words]``
      - redundant write
    * - ``rx_receiver``, 92
@@ -595,11 +598,19 @@ those of the current RTL.
    * - ``epoch_prep``, 98
      - bit 6 of ``pend_backoff[fetch_slot]`` stuck at 0 in the fetch context
      - caught by the release run, back-off of a word waiting for its push
-   * - ``beam_writeback``, 404
+   * - ``beam_writeback``, 424
      - ``gather_record.sym == gather_record_b.sym`` stuck at 1 in
        ``equal_pair``
-     - proved to change no output, the second read lane of the copy being
-       tied off
+     - no input can show it, the second read lane of the copy being tied
+       off (the tool's proof of this ran on commits before 435830a only)
+   * - ``history_unit``, 58
+     - reset of ``history_we`` removed
+     - changes the write enable of the history macro only while its memory
+       enable is low
+   * - ``frame_sched``, 1078
+     - ``flush`` stuck at 0 as the condition of the flush arm of
+       ``wb_start``
+     - equivalent, because ``copy_start`` is low during a flush
 
 The mode control's mutant keeps ``arm`` of the ``rx_clk`` copy high for the
 whole BIST instead of pulsing it at entry. That signal clears port A's
@@ -729,3 +740,37 @@ The specification bounds frame cost and result latency from above only and
 does not fix the cycle in which a frame is taken, so a run could catch these
 two only against a cycle-exact reference that the specification does not
 give.
+
+The history port registers its request, write enable, address and data in
+front of the word-history macro, and the macro sees ``history_we`` only
+through ``A_WEN`` and through ``A_REN``, which the wrapper gates with the
+request. Without its reset, ``history_we`` keeps its value from the
+assertion of ``rst_n`` to the next ``clk`` edge and then loads its input,
+which is low while the write-back is held in reset. ``history_req`` is
+cleared by the same reset, and the PDK's model of the macro neither reads
+nor writes on an edge at which ``A_MEN`` is low. Every edge with the reset
+released loads both registers from the same inputs, so whenever
+``history_req`` is high the write enable is the same as in the design. The
+sign-off tool sets such a change aside as one that moves a RAM's pins only
+while the RAM is idle, but on this design it could not run that analysis.
+In the mutated model that the tool simulates, the flip-flop's reset input is
+tied inactive, so it loads its input on every edge, reset or not. A Yosys
+miter of ``history_unit`` against a copy written that way, and against a
+copy that holds ``history_we`` during reset, with every input free and from
+a start of zeros, keeps the request and ``load_grant`` equal in every
+cycle, the write enable and address equal whenever the request is high,
+and the write data equal on every write. Both proofs close by induction of length 1 (``sat
+-tempinduct``, after ``async2sync``). A copy whose write enable ignores
+``wb_req`` fails the same check in its base case.
+
+In the scheduler, ``wb_start`` is cleared in the flush arm and otherwise
+loads ``copy_start``, which already requires ``flush`` low. With the arm
+removed, a flush leaves ``wb_start`` to load ``copy_start``, which is then
+low, so the register takes the same value for every input and state, and
+no sequence at the pins can show the mutant. ``equiv_make`` and
+``equiv_simple`` in Yosys, run on ``frame_sched`` against a copy with the
+mutant's ``wb_start`` logic, prove all 5,128 equivalence points, with the
+clock gates as black boxes. A copy in which ``wb_start`` loads the copy
+condition without its ``flush`` term leaves ``wb_start`` unproven. These
+checks ran once on edited copies of the modules outside the repository,
+and are not part of ``make test``.
