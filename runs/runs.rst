@@ -490,3 +490,26 @@ Its placement of the same commit as run 48 reads -0.550 ns against run
 caught 26 of 30 and 14 of 20, at the bars; the tool's prover could not
 read its own model of this RTL, so no survivor was tried for equivalence.
 
+
+Run 50 continues run 48 from its placement (the stage hashes of
+synthesis to detailed placement are unchanged) with the clock tree built
+again at commit 26eb519. The tree builder is obstruction aware by
+default, and a buffer that it puts inside a macro is moved to the macro's
+nearer edge. That is what had left the drivers of the east channel's
+branches at x = 2,199 um, on the west edge of the bigram column, 400 um
+from their loads. The clock-tree stage now moves a tree buffer whose
+every load lies across one macro to the centre of its loads, and then its
+parent where the same holds. It moved 41 buffers, and the worst clock
+route over its pins' extent fell from 1,676 um (``clknet_8_236``) to
+615 um:
+
+.. code-block:: text
+
+   TIMING cts_slow_repaired setup WNS -0.376 TNS -2.231 hold WNS 0.045 TNS 0.000
+   Metal2          497352        238793           48.01%             0 /  0 /  0
+   TIMING grt_repaired setup WNS -0.579 TNS -11.557 hold WNS 0.100 TNS 0.000
+   TIMING grt_antenna setup WNS -0.579 TNS -12.061 hold WNS 0.106 TNS 0.000
+
+Global routing (2,218 s) ended with no overflow, setup at -0.579 ns
+(run 39: -0.590 ns) and hold met (run 48: -1.196 ns), so detailed routing
+was started.
