@@ -464,9 +464,8 @@ route spans x = 1,454 to 2,664 um and y = 756 to 1,807 um, 0.835 pF on
 the routed estimates. The east macros stand in one column at x = 2,221 to
 2,557 um and y = 922 to 2,076 um, and the branch's driver sits just west
 of ``bigram_0`` while its leaves sit in the channel east of it, so the
-route goes around the column's south end at y = 756 um. The clock tree
-stage placed the branch without regard to the macros, whose routing
-blockage the global router then met. Detailed routing was not started.
+route goes around the column's south end at y = 756 um, where the global
+router met the macros' routing blockage (run 50 gives the cause). Detailed routing was not started.
 The clock tree stage is to run again with the macros as obstructions
 (``clock_tree_synthesis -obstruction_aware``, or the east channel's sinks
 given a branch of their own) before routing.
