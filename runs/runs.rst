@@ -512,3 +512,16 @@ route over its pins' extent fell from 1,676 um (``clknet_8_236``) to
 Global routing (2,218 s) ended with no overflow, setup at -0.579 ns
 (run 39: -0.590 ns) and hold met (run 48: -1.196 ns), so detailed routing
 was started.
+
+Detailed routing (7,274 s, with run 51 beside it for its first 40
+minutes) left 48,318 violations after its first iteration (run 39:
+39,990), 142 after the fourth and none after the fifth, with
+10,215,874 um of wire (run 39: 8,825,825 um, on the frozen RTL with
+14,000 fewer logic cells). The antenna check then found 53 nets; their
+diodes cost a second route (1,315 violations to none in six
+iterations), a second round found 3 nets, and the third none.
+
+Run 51 is ``make test`` from a clean clone with an empty HOME at commit
+28aefd6, run at the lowest scheduling priority beside run 50's detailed
+routing. It passed its 12 steps in 2,525 s, of which the flow took
+2,337 s. CI's time alone was not measured.
