@@ -695,6 +695,25 @@ README.
      - in the constraints from commit 6ed8e38, not yet run on a new
        layout
      - sign-off crossings
+   * - L37
+     - The tree builder is obstruction aware by default and moves a
+       buffer that it places inside a macro to the macro's nearer edge.
+       In run 48 the drivers of the branches serving the channel east of
+       the bigram and unigram column stood on the column's west edge,
+       400 um from their loads, and 27 tree nets crossed a macro. The
+       global router took one of them (``clknet_8_236``, 0.835 pF) around
+       the column's south end, and its leaves came about 1.2 ns late:
+       hold read -1.196 ns at global routing on the scan paths into the
+       output queue.
+     - serious
+     - The clock-tree stage moves each tree buffer whose every load lies
+       across one macro to the centre of its loads, and then its parent
+       where the same holds, so that one net with one load crosses the
+       macro.
+     - fixed in run 50 (41 buffers moved, the worst clock route 615 um
+       over its pins' extent against 1,676 um, hold met at global
+       routing)
+     - sign-off slack (hold)
 
 4. Frame-cost review
 ====================

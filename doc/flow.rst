@@ -377,6 +377,13 @@ The SRAM clock pins get a tree of their own, which arrives ahead of the
 register tree. The port delays count from the tree's mean latency, so the
 constraints are read again once the tree is built.
 
+The tree builder moves a buffer that it places inside a macro to the
+macro's nearer edge, which can leave a branch's driver on the far side of
+the macro from all its loads. Such buffers, and then their parents, are
+moved to the centre of their loads, so that one net with a single load
+crosses the macro instead of several with four to eight (design review,
+finding L37).
+
 The tree builder left the ``ring_clk`` root buffer with 32 loads, so
 clock buffers over the fanout limit of 8 get their loads split behind
 buffers of their own. The two ``tdo`` registers are clocked from an
