@@ -26,12 +26,17 @@ idle latency to 48.6 cycles over the mean frame cost, against 48
 (`runs/frame_cost.rst`, design review section 4). Both stay open in
 `signoff/pending`. Run 48, the closure run, is a whole flow from synthesis
 at commit 435830a in an empty build folder. It placed at -0.389 ns, the
-best placed timing of the design so far, and global routing had no
-overflow and ended at -0.498 ns of setup, but hold fell to -1.196 ns
-behind a clock-tree branch that crosses the east macro column and that
-the global router took around it, about a millimetre out of its way
-(`runs/runs.rst`, run 48). Its detailed routing waits for a clock tree
-built around the macros, so the routed figures below are still run 39's.
+best placed timing of the design so far, but at global routing hold fell
+to -1.196 ns behind a clock-tree branch whose driver the tree builder had
+pushed to the far side of the east macro column from its loads (design
+review, finding L37). Run 50 continues from that placement with the tree
+buffers moved to their loads' side of the macros. Its global routing had
+no overflow, setup at -0.579 ns and hold met, and its detailed routing
+ended with no violation after three antenna rounds. Its first routed
+extraction read -1.063 ns of setup at the slow corner, on clock-gate
+enables of the working beam, and its ECO stages had not finished when
+this revision was written, so run 50 has no sign-off yet and the routed
+figures below are still run 39's (`runs/runs.rst`, runs 48 and 50).
 
 <img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 39's final database: the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
@@ -68,9 +73,9 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 39          |
 | Hold buffers                                       | under 8% of cell area | 1.58% (2,038 cells)     | `make check-hold-buffers`, run 39 |
 | Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 39 |
-| Detailed routing                                   | no violation   | none after 7 iterations (39,990 after the first), none after two antenna rounds | `make route`, run 39 |
+| Detailed routing                                   | no violation   | none after 5 iterations (48,318 after the first), none after three antenna rounds (run 39: 7 iterations) | `make route`, run 50 |
 | Signal wires at or below Metal5                    | Metal5         | none above (2,216,010 segments) | `make check-top-layer`, run 39 |
-| Global routing overflow                            | none           | none (Metal2 44.28% of capacity) | `make grt`, run 39           |
+| Global routing overflow                            | none           | none (Metal2 48.01% of capacity; run 39: 44.28%) | `make grt`, run 50 |
 | DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 39 |
 | Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 32 |
 | RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 49 (CI, commit 4f3b1f7) |
@@ -218,7 +223,13 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- The closure run (run 48, commit 435830a) has not reached its sign-off.
+- The closure run has not reached its sign-off. Run 50 (run 48's
+  placement at commit 435830a, its clock tree built again at 26eb519) is
+  routed with no violation; its first routed extraction read -1.063 ns
+  of setup at the slow corner, from the write-back's `count` through the
+  beam's clock-gate enables, whose gates sit on the early macro tree
+  (2.0 ns of latency against the launching register's 3.8 ns), and its
+  ECO stages were still running.
   It carries the fixes of run 39's three failed checks (output hold at
   the tx pins in the fast-corner ECO, design review finding L35; the
   scan-data bound from the clock rx_clk, L36; clock-pin slew repair from
@@ -237,7 +248,8 @@ The main open items are these:
   keep about 0.1 ns on run 39's database.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
   as wires above Metal5 (a `tool:` row, tried again with signoff 1.6d in
-  runs 33, 35 and 39). `make check-top-layer` stands in and finds no
+  runs 33, 35 and 39, and again on run 39's layout with the routing check
+  alone). `make check-top-layer` stands in and finds no
   signal wire above Metal5.
 - Placements at the pinned 12 threads do not always match: run 42's
   equals run 39's, while a placement run beside run 42 and run 49's
