@@ -525,3 +525,32 @@ Run 51 is ``make test`` from a clean clone with an empty HOME at commit
 28aefd6, run at the lowest scheduling priority beside run 50's detailed
 routing. It passed its 12 steps in 2,525 s, of which the flow took
 2,337 s. CI's time alone was not measured.
+
+Run 50's ECO stages each opened on a fresh extraction of their input at
+their own corner:
+
+.. code-block:: text
+
+   5_3 setup, slow, func     TIMING func_slow setup WNS -1.063 TNS -30.899 hold WNS 0.020
+                             49 cells sized up, 218 nets rerouted, 2,397 s
+   5_4 hold, fast, func      TIMING func_fast setup WNS 3.635 hold WNS -0.090 TNS -1.191
+                             tx_data[0] output hold +0.097 ns, 238 nets rerouted, 1,519 s
+   5_5 hold, slow, shift     TIMING shift_slow setup WNS 2.499 hold WNS -0.224 TNS -1.845
+                             95 nets rerouted, 2,865 s
+   5_6 hold, fast, shift     TIMING shift_fast setup WNS 5.770 hold WNS -0.177 TNS -4.586
+                             168 nets rerouted, 2,537 s
+   5_7 hold, fast, capture   TIMING capture_fast setup WNS 3.919 hold WNS 0.050
+                             nothing changed, 183 s
+   5_8 sizing, slow, func    TIMING func_slow setup WNS -0.244 TNS -0.244 hold WNS 0.137
+                             52 nets to reroute, stopped with the session
+
+The worst setup path of the first extraction runs from the write-back's
+``count[1]`` through about 30 cells to the enable of the clock gate
+``g_bank[0].g_slot[0].u_word0_gate``. The gates of the working beam sit on
+the tree that the builder gives the macros (2.02 ns of latency at the
+gate), while the launching register sits 16 buffers deep on the register
+tree (3.79 ns), so the enable loses 1.8 ns to the tree before the gate's
+0.53 ns setup. Run 39 met the same check on the frozen RTL. Stage 5_8
+opened at -0.244 ns on one endpoint. The run stopped there with the
+session, before fill, GDS and sign-off; every stage up to 5_8_extract is
+saved in its build folder and the flow resumes at 5_8_eco_sizing.
