@@ -34,8 +34,8 @@ buffers moved to their loads' side of the macros. Its global routing had
 no overflow, setup at -0.579 ns and hold met, and its detailed routing
 ended with no violation after three antenna rounds. Its first routed
 extraction read -1.063 ns of setup at the slow corner, on clock-gate
-enables of the working beam, and its ECO stages had not finished when
-this revision was written, so run 50 has no sign-off yet and the routed
+enables of the working beam, and its ECO stages reached -0.244 ns at
+stage 5_8, where the run stopped, so run 50 has no sign-off yet and the routed
 figures below are still run 39's (`runs/runs.rst`, runs 48 and 50).
 
 <img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 39's final database: the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
@@ -228,8 +228,9 @@ The main open items are these:
   routed with no violation; its first routed extraction read -1.063 ns
   of setup at the slow corner, from the write-back's `count` through the
   beam's clock-gate enables, whose gates sit on the early macro tree
-  (2.0 ns of latency against the launching register's 3.8 ns), and its
-  ECO stages were still running.
+  (2.0 ns of latency against the launching register's 3.8 ns). The ECO
+  stages brought it to -0.244 ns on one endpoint at stage 5_8, where the
+  run stopped, before fill, GDS and sign-off.
   It carries the fixes of run 39's three failed checks (output hold at
   the tx pins in the fast-corner ECO, design review finding L35; the
   scan-data bound from the clock rx_clk, L36; clock-pin slew repair from
