@@ -714,6 +714,21 @@ README.
        over its pins' extent against 1,676 um, hold met at global
        routing)
      - sign-off slack (hold)
+   * - L38
+     - The bench checks that ``tx_clk`` is ``clk`` divided by 2 whenever
+       ``rst_n`` is high. In the tap run's scan-enable window the
+       stitched netlist shifts its chains, and the ``tx_clk`` divider flop
+       is a chain cell, so the check failed on run 50's final netlist
+       (a 3-cycle period, seeds 1 and 2), while the RTL, with no chains,
+       passed.
+     - moderate
+     - The bench suspends the period check from the first stray byte sent
+       inside a loose window until ``rst_n`` falls; the other checks of
+       the window are unchanged.
+     - fixed in the bench after run 50; the tap run of run 50's final
+       netlist passes from four seeds outside the tool, and the release
+       sign-off runs it again
+     - sign-off gatesim
 
 4. Frame-cost review
 ====================

@@ -90,7 +90,8 @@ no record beyond the expected list           ``unexpected record``
 bytes of a record on consecutive cycles      ``gap in record``, ``cut short``
 no byte outside a record                     ``byte outside a record``
 east pins stable between rising ``tx_clk``   ``east pins changed``
-``tx_clk`` is ``clk`` divided by 2           ``tx_clk period``
+``tx_clk`` is ``clk`` divided by 2, outside   ``tx_clk period``
+a scan shift in test mode
 ``rx_ready`` low while ``rst_n`` is low      ``rx_ready high while rst_n is low``
 output pins where a step gives them          ``output pins``
 ``tx_valid`` low while ``rst_n`` is low      ``tx_valid high while rst_n is low``
@@ -493,7 +494,17 @@ mistaken for passes.
 - The scan enable (``rx_valid`` in test mode) only opens the clock gates in
   the RTL, and its effect is seen in the chain contents, not at the pins.
   The tap run raises it for 32 cycles and checks only what follows
-  ``rst_n``.
+  ``rst_n``. On the stitched netlist the chains shift there, and the
+  divider flop of ``tx_clk`` is a chain cell, so ``tx_clk`` carries chain
+  data: the final netlist of run 50 showed rising edges 4 and 3 ``clk``
+  periods apart, and the period check failed on the 3 from seeds 1 and 2.
+  The period check is therefore suspended from the first stray byte sent
+  inside a loose window until ``rst_n`` falls (``shift_window``). The
+  stray bytes of the rx_errors run lie outside any loose window and keep
+  the check. The period check was seen to fail on that netlist before the
+  change; after it, the tap run of the same netlist passed from seeds 1,
+  2 and 3 and from all ones, built outside the sign-off tool with its
+  compile command.
 - A header sampled in the first ``rx_clk`` cycle of the BIST hold, while
   ``rx_ready`` still shows the previous cycle, is counted once in
   ``RX_DROPS`` whether it is refused or accepted and then aborted before its

@@ -370,6 +370,8 @@ module ctcdec_tb;
           rx_valid = 1'b0;
           rx_first = 1'b0;
         end else if (mode == FRAME_STRAY) begin
+          if (loose)
+            shift_window = 1'b1;
           void'(rx_queue.pop_front());
           frame_index = rx_index_queue.pop_front();
           rx_valid = 1'b1;
@@ -415,6 +417,12 @@ module ctcdec_tb;
 
   int          loose_records;
   bit          loose;
+  // Set by a stray byte inside a loose window, which the tap run sends in
+  // test mode as a scan shift, and cleared when rst_n falls. On the
+  // stitched netlist the chains then shift, and the tx_clk divider's flop
+  // is one of their cells, so tx_clk carries chain data and its period is
+  // not checked (the final netlist of run 50 showed a 3-cycle period there).
+  bit          shift_window;
   bit          monitor_on;
   logic [7:0]  record_bytes [0:6];
   int          record_length;
@@ -440,6 +448,7 @@ module ctcdec_tb;
 
   initial begin
     loose_until_ready = 2'd0;
+    shift_window    = 1'b0;
     record_index    = 0;
     loose_records   = 0;
     in_record       = 1'b0;
@@ -532,6 +541,9 @@ module ctcdec_tb;
     record_index++;
   endtask
 
+  always @(negedge rst_n)
+    shift_window = 1'b0;
+
   always @(posedge tx_clk) begin
     logic       valid;
     logic       first;
@@ -541,8 +553,8 @@ module ctcdec_tb;
     last_launch_time = previous_rise_time;
     previous_rise_time = $realtime;
 
-    // tx_clk is clk divided by 2 whenever it runs
-    if (monitor_on && rst_n && $realtime - last_launch_time < 4.0 * clk_period
+    // tx_clk is clk divided by 2 whenever it runs, outside a scan shift
+    if (monitor_on && rst_n && !shift_window && $realtime - last_launch_time < 4.0 * clk_period
         && ($realtime - last_launch_time < 1.9 * clk_period || $realtime - last_launch_time > 2.1 * clk_period))
       fail($sformatf("tx_clk period %0.3f ns", $realtime - last_launch_time));
 
