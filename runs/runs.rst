@@ -64,6 +64,8 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 47  mutants on commit 8bea673        mutants                                                        25 of 30, 16 of 20
 48  pipelined release and bank select grt       -0.498   -11.55   -1.196 0                1,635,007  closure run, commit 435830a; see below
 49  CI, clean clone, commit 4f3b1f7  ci-flow   -0.550   -68.612  -0.631                             12 steps passed in 1,336 s; mutants 26 of 30
+50  tree buffers off the macros     signoff   +0.143   0        +0.050 0        48,318  2,281,130  Whole flow to sign-off with the tree buffers off the macros
+51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -547,10 +549,39 @@ their own corner:
 The worst setup path of the first extraction runs from the write-back's
 ``count[1]`` through about 30 cells to the enable of the clock gate
 ``g_bank[0].g_slot[0].u_word0_gate``. The gates of the working beam sit on
-the tree that the builder gives the macros (2.02 ns of latency at the
-gate), while the launching register sits 16 buffers deep on the register
-tree (3.79 ns), so the enable loses 1.8 ns to the tree before the gate's
-0.53 ns setup. Run 39 met the same check on the frozen RTL. Stage 5_8
+the tree that the builder gives the macros, while the launching register
+sits 16 buffers deep on the register tree. Read again on stage 5_8's
+report, the gate's clock arrives 2.42 ns after the edge and the register's
+3.79 ns after it, so the enable loses 1.37 ns to the trees before the
+gate's 0.53 ns setup (the 2.02 ns and 1.8 ns first written here were
+misread). Run 39 met the same check on the frozen RTL. Stage 5_8
 opened at -0.244 ns on one endpoint. The run stopped there with the
-session, before fill, GDS and sign-off; every stage up to 5_8_extract is
-saved in its build folder and the flow resumes at 5_8_eco_sizing.
+session, before fill, GDS and sign-off; every stage up to 5_8_extract was
+saved in its build folder.
+
+The next session resumed run 50 at stage 5_8 from a clean checkout of
+commit c5be56d (the stage hashes hold contents, and the commits after
+435830a change no input of synthesis or placement):
+
+.. code-block:: text
+
+   5_8 sizing, slow, func    TIMING func_slow setup WNS -0.244 TNS -0.244 hold WNS 0.137
+                             25 cells sized up, 12 pin swaps, 52 nets rerouted, 2,210 s
+   5_9 gated roots           no root moved, nothing rerouted, 53 s
+   5_10 sizing to 0.25 ns    TIMING func_slow setup WNS -0.015 TNS -0.015 hold WNS 0.137
+                             55 cells sized up, 30 pin swaps, 108 nets rerouted, 2,283 s
+   6_1_fill 22 s, 6_2_gds 177 s
+
+Stage 5_8's resizer reached -0.104 ns in its own view; the extraction of
+its reroute read -0.015 ns, and stage 5_10 took that to +0.154 ns in its
+own view. A slow extraction of the final database, read in the func
+constraints before the sign-off, gave +0.143 ns, and so did the sign-off.
+Each reroute ended with no violation and no antenna.
+
+The sign-off of run 50 (``make signoff`` from the same checkout,
+commit c5be56d) gave SIGNOFF FAIL: setup +0.143 ns and hold +0.050 ns in
+every mode and corner, and slack, clocks and electrical failed only
+because nothing failed under their pending rows any more; gatesim failed
+the tap run of the final netlist on a check of the bench. Its record is
+``runs/layout_run50.rst``.
+

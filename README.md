@@ -9,36 +9,34 @@ sends the words that all live prefixes share out of the east pads. Ten SRAM
 macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 64-pad ring.
 
-The design is not signed off. Run 39, the last whole flow signed off, met
-setup in every mode and corner (+0.107 ns at the slow corner) and hold at
-every register, and its sign-off printed SIGNOFF FAIL on output hold at
-`tx_data[0]` (-0.031 ns), 148 crossings from the rx pins and clock pin
-slew (152.53 ps), each now fixed in the constraints or the ECO stages
-(`runs/layout_run39.rst`).
+The design is not signed off: SIGNOFF PASS is not reached, and the
+release is measured against the sign-off's open rows. Run 50, the closure
+run, is a whole flow from synthesis at commit 435830a (the frame-cost
+change, tdo's 5 pF load and every fix of run 39's failed checks), its
+clock tree built again at commit 26eb519 and its last stages run from a
+clean checkout of commit c5be56d. It meets setup (+0.143 ns at the slow
+corner) and hold (+0.050 ns) in every mode and corner, output hold at the
+tx pins, clock-pin slew (128.76 ps against 150), the electrical limits,
+DRC and LVS (`runs/layout_run50.rst`).
 
-Since then the specification's limits give tdo its own 5 pF load, correct
-the cell plan to 94,300 cells and add a goal for the longest single frame.
-The bench's new per-frame figure read 184 cycles on the frozen RTL, and
-the write-back and scheduler were changed after the freeze: three
-attempts and an independent review brought the longest frame to 142
-cycles at commit 435830a, still over the 128-cycle goal, and the worst
-idle latency to 48.6 cycles over the mean frame cost, against 48
-(`runs/frame_cost.rst`, design review section 4). Both stay open in
-`signoff/pending`. Run 48, the closure run, is a whole flow from synthesis
-at commit 435830a in an empty build folder. It placed at -0.389 ns, the
-best placed timing of the design so far, but at global routing hold fell
-to -1.196 ns behind a clock-tree branch whose driver the tree builder had
-pushed to the far side of the east macro column from its loads (design
-review, finding L37). Run 50 continues from that placement with the tree
-buffers moved to their loads' side of the macros. Its global routing had
-no overflow, setup at -0.579 ns and hold met, and its detailed routing
-ended with no violation after three antenna rounds. Its first routed
-extraction read -1.063 ns of setup at the slow corner, on clock-gate
-enables of the working beam, and its ECO stages reached -0.244 ns at
-stage 5_8, where the run stopped, so run 50 has no sign-off yet and the routed
-figures below are still run 39's (`runs/runs.rst`, runs 48 and 50).
+Its sign-off printed SIGNOFF FAIL, for two reasons:
 
-<img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 39's final database: the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
+- three pending rows (slack, clocks and electrical) had nothing left to
+  fail under them, and are now removed;
+- the gate-level tap run of the final netlist failed a check of the bench
+  during a scan shift in test mode, where the forwarded clock's divider
+  shifts chain data. The bench now pauses that check during the shift.
+
+What stays open is the routing `tool:` row and two goals that three
+attempts missed:
+
+- the longest single frame is 142 cycles against 128;
+- the idle latency is 48.6 cycles over the frame cost against 48.
+
+Release 1.0 (section "Release 1.0" below) is signed off once more from a
+clean checkout at its commit.
+
+<img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 50's final database (the same floorplan as run 39's): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
 ## Targets and results
 
@@ -46,9 +44,12 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 39 the
-latest, a whole flow from synthesis whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run39.rst`).
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 50 the
+latest, the closure run from synthesis at commit 435830a with its last
+stages and sign-off at commit c5be56d, whose sign-off is recorded in
+`runs/signoff.csv` (`runs/layout_run50.rst`). Own-check figures marked
+run 39 were not yet repeated on run 50 when this table was written; the
+release sign-off runs them all on run 50's database.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -62,22 +63,23 @@ latest, a whole flow from synthesis whose sign-off is recorded in
 | BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 39 |
 | Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 39 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.389 ns in func, capture and bist, +3.696 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (-0.568 ns in run 34 on the frozen RTL) | placed timing of run 48, commit 435830a |
-| Setup, every mode, routed, slow corner             | met            | met, +0.107 ns worst (run 35: -0.060 ns) | sign-off slack, run 39 |
-| Hold, every mode, routed                           | met            | met at every register (run 35: +0.029 ns worst); output hold at tx_data[0] -0.031 ns at the fast corner in func and bist | sign-off slack, run 39 |
-| Clock pin slew, typical corner                     | 150 ps         | 152.53 ps on 2 of 14,590 pins, u_writeback.stream_hold[88] (run 33: 142.39 ps worst); port skew within its limits | sign-off clocks, run 39 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 39 |
+| Setup, every mode, routed, slow corner             | met            | met, +0.143 ns worst in func, capture and bist (run 39: +0.107 ns) | sign-off slack, run 50 |
+| Hold, every mode, routed                           | met            | met, +0.050 ns worst at a register; output hold at tx_data[0] +0.097 ns at the fast corner (run 39: -0.031 ns) | sign-off slack, run 50 |
+| Clock pin slew, typical corner                     | 150 ps         | 128.76 ps worst, 0 of 14,804 pins over (run 39: 152.53 ps); port skew within its limits | sign-off clocks, run 50 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 50 |
 | Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,761 (94,802 in run 39, frozen RTL) | sign-off size on run 48's synthesis |
-| Power, heavier load (BIST of all ten macros)       | none           | 115.51 mW; decoding 99.40 mW in run 33 | sign-off power, run 39; `make power-decoding`, run 33 |
-| Static IR drop per rail                            | 1.6%           | 1.03% VDD, 0.97% VSS (BIST); 0.93% (decoding, run 33) | sign-off ir, run 39; `make power-decoding`, run 33 |
+| Power, heavier load (BIST of all ten macros)       | none           | 117.87 mW (run 39: 115.51 mW); decoding 99.40 mW in run 33 | sign-off power, run 50; `make power-decoding`, run 33 |
+| Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.97% VSS (BIST); 0.93% (decoding, run 33) | sign-off ir, run 50; `make power-decoding`, run 33 |
 | Current density                                    | under 70% of DC limit | 58.1% worst (VDD Metal1 rail, BIST at 1.25 times; 53.3% in run 33) | the check of `make check-current-density` on the sign-off's IR output, run 39 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 39          |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 50          |
 | Hold buffers                                       | under 8% of cell area | 1.58% (2,038 cells)     | `make check-hold-buffers`, run 39 |
 | Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 39 |
-| Detailed routing                                   | no violation   | none after 5 iterations (48,318 after the first), none after three antenna rounds (run 39: 7 iterations) | `make route`, run 50 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,216,010 segments) | `make check-top-layer`, run 39 |
+| Detailed routing                                   | no violation   | none after 5 iterations (48,318 after the first), none after three antenna rounds, and none after each ECO reroute (run 39: 7 iterations) | `make route` and `make eco`, run 50 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,519,775 segments of 152,421 nets) | `make check-top-layer`, run 50 |
 | Global routing overflow                            | none           | none (Metal2 48.01% of capacity; run 39: 44.28%) | `make grt`, run 50 |
-| DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 39 |
-| Longest scan chain over shortest                   | within 2%      | 1,765 over 1,765 flops (0.00%), 8 lockup latches | `make check-chains` in CI, run 32 |
+| DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 50 |
+| Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | chain lists of `make handoff`, run 50 |
+| Gate-level simulation of the synthesized and final netlists | pass | 23 of 24 runs pass; the tap run of the final netlist failed a bench check during a scan shift, since changed (see above) | sign-off gatesim, run 50 |
 | RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 49 (CI, commit 4f3b1f7) |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, run 49 (CI, commit 4f3b1f7) |
 
@@ -132,6 +134,40 @@ RTL changes since the freeze:
   preparation's bank select, for run 46's placed timing (-1.740 ns; run
   48 places at -0.389 ns). Every bench run passes with its records
   unchanged.
+
+## Release 1.0
+
+Release 1.0 is the layout of run 50 with the hand-off views that
+`make handoff` builds from it.
+
+- **Sign-off.** The release is signed off by one `make signoff` from a
+  clean checkout of the release commit, with the build folder holding run
+  50's stages, so that no layout stage runs again. That command runs the
+  sign-off tool and the project's own checks, among them the scan shift
+  and the BIST of all ten macros on the final netlist. The verdict and
+  figures of that run go into `runs/runs.rst` and `runs/signoff.csv`.
+- **Release bars.** `signoff/pending` is not empty, so the release run
+  does not use the release bars (`--release`). The rows that keep it from
+  them:
+  - routing, a `tool:` row: the bond-pad port shapes are counted as wires
+    above Metal5;
+  - the goal of at most 128 cycles for the longest single frame, missed
+    at 142 cycles;
+  - the goal of at most 48 cycles of idle result latency over the frame
+    cost, missed at 48.6 cycles.
+- **Not signed off.** Those three items. The release is otherwise judged
+  against every limit of the specification.
+- **Building the views.** Run `make handoff` from a checkout, with the
+  kit in `$PDK_ROOT` and the flow in `$FLOW_HOME`. It runs every stage
+  whose inputs changed, or the whole flow in an empty build folder
+  (about nine hours at 12 threads). It then writes the views into
+  `build/flow/ctcdec/handoff/`:
+  - the GDS with seal ring and fill;
+  - the abstract LEF;
+  - the netlists with and without supply pins;
+  - SPEF and Liberty at the slow and fast corners;
+  - the SDC of each mode;
+  - the chain lists.
 
 ## Hand-off
 
@@ -223,35 +259,30 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- The closure run has not reached its sign-off. Run 50 (run 48's
-  placement at commit 435830a, its clock tree built again at 26eb519) is
-  routed with no violation; its first routed extraction read -1.063 ns
-  of setup at the slow corner, from the write-back's `count` through the
-  beam's clock-gate enables, whose gates sit on the early macro tree
-  (2.0 ns of latency against the launching register's 3.8 ns). The ECO
-  stages brought it to -0.244 ns on one endpoint at stage 5_8, where the
-  run stopped, before fill, GDS and sign-off.
-  It carries the fixes of run 39's three failed checks (output hold at
-  the tx pins in the fast-corner ECO, design review finding L35; the
-  scan-data bound from the clock rx_clk, L36; clock-pin slew repair from
-  175 ps at slow, L34; the last ECO's margin above zero, L33), tdo's own
-  5 pF load and the frame-cost change. The rows of `signoff/pending` for
-  slack, clocks and electrical still give run 39's figures.
+- Run 50's own sign-off failed on three stale pending rows (now removed)
+  and on the bench's tx_clk period check in the gate-level tap run, during
+  a scan shift in test mode. The bench now suspends that check there
+  (`runs/layout_run50.rst`, section 4). The check change has run against
+  the final netlist from four seeds, outside the sign-off tool. The
+  release sign-off repeats it.
+- The worst setup path (+0.143 ns) ends at a working-beam clock-gate
+  enable that an `sg13g2_o21ai_1` drives over 552 um, and some word0
+  gate enables are routed 1.5 to 3.9 times their pins' distance. A
+  repeater step for these was tried as far as legalization; it is not
+  in the flow.
 - The longest single frame is 142 cycles against 128, and the worst idle
   latency 48.6 cycles over the mean frame cost against 48 (design review,
   findings F1, F2 and F7). A frame of the channel just decoded cannot
   start earlier than 128 cycles after its predecessor, 131 with a
   language-model lookup, in this architecture.
-- On the 5 pF that the revised limits give tdo, the tdo pad's load is
-  inside the tables of the kit's tri-state pads; run 39's electrical miss
-  (10.35 pF) came from the catch-all port entry. The early tck branch of
-  the tdo registers is kept, since through the tck tree the path would
-  keep about 0.1 ns on run 39's database.
+- tdo meets every electrical item on the 5 pF that the revised limits give
+  it (run 50). The early tck branch of the tdo registers is kept: run 39's
+  database showed about 0.1 ns of margin through the tck tree, and on 5 pF
+  the branch was not judged again.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
-  as wires above Metal5 (a `tool:` row, tried again with signoff 1.6d in
-  runs 33, 35 and 39, and again on run 39's layout with the routing check
-  alone). `make check-top-layer` stands in and finds no
-  signal wire above Metal5.
+  as wires above Metal5. This is a `tool:` row: 34 nets in run 50, as in
+  runs 33, 35 and 39 with signoff 1.6d. `make check-top-layer` stands in
+  and finds no signal wire above Metal5 in run 50's 2,519,775 segments.
 - Placements at the pinned 12 threads do not always match: run 42's
   equals run 39's, while a placement run beside run 42 and run 49's
   placement of run 48's commit differ (physical flow document, section 7).
