@@ -66,6 +66,8 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 49  CI, clean clone, commit 4f3b1f7  ci-flow   -0.550   -68.612  -0.631                             12 steps passed in 1,336 s; mutants 26 of 30
 50  tree buffers off the macros     signoff   +0.143   0        +0.050 0        48,318  2,281,130  Whole flow to sign-off with the tree buffers off the macros
 51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
+52  release sign-off, commit 6ef9311 signoff   +0.143   0        +0.050                  2,281,130  Release 1.0: sign-off of run 50's layout; SIGNOFF OPEN
+53  CI, clean clone, commit 6ef9311  ci-flow   -0.147   -1.740   -0.646                             12 steps passed in 2,176 s beside run 52
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -585,3 +587,23 @@ because nothing failed under their pending rows any more; gatesim failed
 the tap run of the final netlist on a check of the bench. Its record is
 ``runs/layout_run50.rst``.
 
+Run 52 is the release sign-off. It is one ``make signoff`` from a clean
+clone of commit 6ef9311, with the build folder holding run 50's stages,
+all up to date. The tool gave SIGNOFF OPEN, with 26 checks passed and
+only the pending rows open: routing (``tool:``) and the two frame-cost
+goals. The tap run of the final netlist passed with the bench of commit
+d6434d5. The record is ``runs/release_1_0.rst``.
+
+Run 53 is ``make test`` from a clean clone with an empty HOME at commit
+6ef9311. It ran at the lowest scheduling priority beside run 52 and
+passed its 12 steps in 2,176 s, of which the flow took 2,047 s:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.147 tns=-1.740 whs=-0.646
+   balance  1792 to 1793 flops, 0.06% (limit 2%), 10 lockups in all
+   mutants  26 of 30 caught, 14 of 20 in control logic
+   tests: 12 passed, 0 failed
+
+CI's time alone was not measured, because every CI run of this closure
+shared the machine with a flow or sign-off run.

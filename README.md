@@ -33,8 +33,10 @@ attempts missed:
 - the longest single frame is 142 cycles against 128;
 - the idle latency is 48.6 cycles over the frame cost against 48.
 
-Release 1.0 (section "Release 1.0" below) is signed off once more from a
-clean checkout at its commit.
+Release 1.0 is commit 6ef9311. One `make signoff` from a clean checkout of
+that commit (run 52, `runs/release_1_0.rst`) gave **SIGNOFF OPEN**: 26
+checks passed, and only the routing `tool:` row and the two frame-cost
+goals stay open. Section "Release 1.0" below gives the details.
 
 <img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 50's final database (the same floorplan as run 39's): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
@@ -79,9 +81,9 @@ release sign-off runs them all on run 50's database.
 | Global routing overflow                            | none           | none (Metal2 48.01% of capacity; run 39: 44.28%) | `make grt`, run 50 |
 | DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 50 |
 | Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | chain lists of `make handoff`, run 50 |
-| Gate-level simulation of the synthesized and final netlists | pass | 23 of 24 runs pass; the tap run of the final netlist failed a bench check during a scan shift, since changed (see above) | sign-off gatesim, run 50 |
-| RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 49 (CI, commit 4f3b1f7) |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, run 49 (CI, commit 4f3b1f7) |
+| Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass (run 50: 23 of 24, the tap run of the final netlist failing a bench check during a scan shift, since changed) | sign-off gatesim, run 52 (release, commit 6ef9311) |
+| RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 52 (release, commit 6ef9311) |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, run 52 (release, commit 6ef9311) |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops, against
 the plan's estimate of 32,000 cells. The specification's plan is corrected
@@ -140,12 +142,15 @@ RTL changes since the freeze:
 Release 1.0 is the layout of run 50 with the hand-off views that
 `make handoff` builds from it.
 
-- **Sign-off.** The release is signed off by one `make signoff` from a
-  clean checkout of the release commit, with the build folder holding run
-  50's stages, so that no layout stage runs again. That command runs the
+- **Sign-off.** The release commit is 6ef9311. Run 52 is one
+  `make signoff` from a clean checkout of it, with the build folder holding
+  run 50's stages, so no layout stage ran again. That command ran the
   sign-off tool and the project's own checks, among them the scan shift
-  and the BIST of all ten macros on the final netlist. The verdict and
-  figures of that run go into `runs/runs.rst` and `runs/signoff.csv`.
+  and the BIST of all ten macros on the final netlist. The tool printed
+  SIGNOFF OPEN (26 checks passed; routing and goals open on their pending
+  rows). The tool's lines and the own checks' results are in
+  `runs/release_1_0.rst`. The commits after 6ef9311 change only records
+  and documents.
 - **Release bars.** `signoff/pending` is not empty, so the release run
   does not use the release bars (`--release`). The rows that keep it from
   them:
