@@ -57,7 +57,27 @@ figure and cause in ``signoff/pending``.
 3. Own checks
 =============
 
-The own checks run after the tool, in the order of ``OWN_CHECKS`` in the
-Makefile. The pinout passed (64 pads match the allocation, the
-specification and the interface reference). The other checks had not
-finished when this record was written.
+``make own-checks`` ran after the tool, in the order of ``OWN_CHECKS`` in
+the Makefile, on run 50's final netlist and database. Every check passed:
+
+.. code-block:: text
+
+   PASS  pinout                  9 s  64 pads match the allocation, the specification
+                                      and the interface reference
+   PASS  power-decoding       3950 s  103.75 mW decoding; IR drop 0.93% and 0.95%
+   PASS  check-current-density 169 s  worst 55.8% of the DC limit (VDD Metal1 rail,
+                                      BIST at 1.25 times)
+   PASS  scan-shift            174 s  8 chains of 1,792 and 1,793 flops, 14,340 flops,
+                                      errors=0, test mode entered through the TAP
+   PASS  netlist-bist          263 s  all ten macros done by cycle 21,453 on the TAP,
+                                      stuck bit read back as macro 6, 0x26B, bit 13
+   PASS  check-bsdl             34 s  29 cells, 60 patterns in SAMPLE and EXTEST
+   PASS  check-final-chains     12 s  1,792 to 1,793 flops (0.06%), 10 lockup latches
+   PASS  check-hold-buffers      8 s  1.46% of cell area (2,020 cells)
+   PASS  check-final-ports      11 s  328.9 um worst (tdo, north), 43.1 um east
+   PASS  check-top-layer        11 s  no signal wire above Metal5 in 2,519,775 segments
+   PASS  check-scan-enable      20 s
+   PASS  four-state-final       46 s  errors=0, tdo at z in reset
+
+The heavier load is BIST of all ten macros (117.87 mW against 103.75 mW
+decoding), and the sign-off uses it.

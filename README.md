@@ -49,9 +49,8 @@ and the project's checks, in the runs of the run table in `runs/runs.rst`.
 Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 50 the
 latest, the closure run from synthesis at commit 435830a with its last
 stages and sign-off at commit c5be56d, whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run50.rst`). Own-check figures marked
-run 39 were not yet repeated on run 50 when this table was written; the
-release sign-off runs them all on run 50's database.
+`runs/signoff.csv` (`runs/layout_run50.rst`). The project's own
+checks on that database ran in run 52, the release sign-off.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -62,25 +61,25 @@ release sign-off runs them all on run 50's database.
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 67,804 candidates of its seven runs | `tests/unit/latency`, commit 435830a |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at bigram way 1, 0x26B, bit 13 read back | `make netlist-bist`, run 39 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,766 flops each (14,128), all pass | `make scan-shift`, run 39 |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at macro 6, 0x26B, bit 13 read back through the TAP | `make netlist-bist`, run 52 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,792 and 1,793 flops (14,340), all pass, test mode through the TAP | `make scan-shift`, run 52 |
 | Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.389 ns in func, capture and bist, +3.696 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (-0.568 ns in run 34 on the frozen RTL) | placed timing of run 48, commit 435830a |
 | Setup, every mode, routed, slow corner             | met            | met, +0.143 ns worst in func, capture and bist (run 39: +0.107 ns) | sign-off slack, run 50 |
 | Hold, every mode, routed                           | met            | met, +0.050 ns worst at a register; output hold at tx_data[0] +0.097 ns at the fast corner (run 39: -0.031 ns) | sign-off slack, run 50 |
 | Clock pin slew, typical corner                     | 150 ps         | 128.76 ps worst, 0 of 14,804 pins over (run 39: 152.53 ps); port skew within its limits | sign-off clocks, run 50 |
 | Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 50 |
 | Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,761 (94,802 in run 39, frozen RTL) | sign-off size on run 48's synthesis |
-| Power, heavier load (BIST of all ten macros)       | none           | 117.87 mW (run 39: 115.51 mW); decoding 99.40 mW in run 33 | sign-off power, run 50; `make power-decoding`, run 33 |
-| Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.97% VSS (BIST); 0.93% (decoding, run 33) | sign-off ir, run 50; `make power-decoding`, run 33 |
-| Current density                                    | under 70% of DC limit | 58.1% worst (VDD Metal1 rail, BIST at 1.25 times; 53.3% in run 33) | the check of `make check-current-density` on the sign-off's IR output, run 39 |
+| Power, heavier load (BIST of all ten macros)       | none           | 117.87 mW; decoding 103.75 mW | sign-off power, run 52; `make power-decoding`, run 52 |
+| Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.97% VSS (BIST); 0.93% and 0.95% (decoding) | sign-off ir and `make power-decoding`, run 52 |
+| Current density                                    | under 70% of DC limit | 55.8% worst (VDD Metal1 rail, BIST at 1.25 times; run 39: 58.1%) | `make check-current-density` on the sign-off's IR output, run 52 |
 | LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 50          |
-| Hold buffers                                       | under 8% of cell area | 1.58% (2,038 cells)     | `make check-hold-buffers`, run 39 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 325.0 um west, 43.1 um east | `make check-final-ports`, run 39 |
+| Hold buffers                                       | under 8% of cell area | 1.46% (2,020 cells)     | `make check-hold-buffers`, run 52 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 43.1 um east | `make check-final-ports`, run 52 |
 | Detailed routing                                   | no violation   | none after 5 iterations (48,318 after the first), none after three antenna rounds, and none after each ECO reroute (run 39: 7 iterations) | `make route` and `make eco`, run 50 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,519,775 segments of 152,421 nets) | `make check-top-layer`, run 50 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,519,775 segments of 152,421 nets) | `make check-top-layer`, run 52 |
 | Global routing overflow                            | none           | none (Metal2 48.01% of capacity; run 39: 44.28%) | `make grt`, run 50 |
 | DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 50 |
-| Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | chain lists of `make handoff`, run 50 |
+| Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | `make check-final-chains`, run 52 |
 | Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass (run 50: 23 of 24, the tap run of the final netlist failing a bench check during a scan shift, since changed) | sign-off gatesim, run 52 (release, commit 6ef9311) |
 | RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 52 (release, commit 6ef9311) |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, run 52 (release, commit 6ef9311) |
@@ -148,8 +147,8 @@ Release 1.0 is the layout of run 50 with the hand-off views that
   sign-off tool and the project's own checks, among them the scan shift
   and the BIST of all ten macros on the final netlist. The tool printed
   SIGNOFF OPEN (26 checks passed; routing and goals open on their pending
-  rows). The tool's lines and the own checks' results are in
-  `runs/release_1_0.rst`. The commits after 6ef9311 change only records
+  rows), and all 12 own checks passed. The tool's lines and the own
+  checks' results are in `runs/release_1_0.rst`. The commits after 6ef9311 change only records
   and documents.
 - **Release bars.** `signoff/pending` is not empty, so the release run
   does not use the release bars (`--release`). The rows that keep it from
