@@ -684,7 +684,9 @@ class Model:
             if merge is not None:
                 parent = old[merge]
                 base = parent.pb if prefix.sym == parent.sym else parent.total
-                contribution = add(base, post[prefix.sym])
+                # p(28) is waived at end of utterance, as for a word-end child
+                waived = eou and prefix.sym == SPACE
+                contribution = base if waived else add(base, post[prefix.sym])
                 if prefix.sym == SPACE:
                     context, backoff = self._context(state, channel, parent)
                     newest = self.history[ENTRIES * channel + prefix.entries[-1]] & 0x3FF

@@ -1305,16 +1305,22 @@ module beam_writeback
     // Record serializer
     // =======================================================================
 
-    // A record already partly in the output FIFO is finished after a flush,
-    // because BIST leaves the FIFO as it is. A core reset clears the FIFO
-    // and holds rec_ready low, and the formatter drops the bytes that follow.
+    // A record whose header the output FIFO has taken, in an earlier cycle
+    // or in this one, is finished after a flush, because BIST leaves the
+    // FIFO as it is. A record not yet started is withdrawn, and is counted
+    // only once its header is taken. A core reset clears the FIFO and holds
+    // rec_ready low, and the formatter drops the bytes that follow.
+    logic record_started;
+
+    assign record_started = record_full && (record_index != 3'd0 || rec_ready);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record_full <= 1'b0;
             record_bytes <= '0;
             record_index <= '0;
             record_data <= '0;
-        end else if (flush && !(record_full && record_index != 3'd0)) begin
+        end else if (flush && !record_started) begin
             record_full <= 1'b0;
             record_index <= '0;
         end else if (record_load) begin
@@ -1334,6 +1340,6 @@ module beam_writeback
     assign rec_first = record_index == 3'd0;
     assign rec_byte = record_data[record_index];
     assign rec_pending = record_full || busy;
-    assign record_pulse = record_load && !flush;
+    assign record_pulse = record_full && rec_ready && record_index == 3'd0;
 
 endmodule

@@ -47,6 +47,7 @@ module cfg_ring (
     output logic [31:0] tbl_wdata,
     input  logic        tbl_ack,
     input  logic        tbl_reject,
+    input  logic        tbl_taken,
     input  logic [31:0] tbl_rdata
 );
 
@@ -97,9 +98,25 @@ module cfg_ring (
     logic [47:0] reply;
     logic [47:0] reply_hold;
     logic        request_toggle;
+    logic        request_seen;
+    logic        taken_sync;
+    logic        command_free;
     logic        answer_toggle;
     logic        answer_sync;
     logic        answer_seen;
+
+    // The clk side returns request_seen once it has copied the command.
+    // A command is taken from the ring only when the previous one has been
+    // copied, so command never changes while the clk side may capture it.
+    // At the legal load spacing the copy is always made in time.
+    sync_bit u_taken_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (request_seen),
+        .q     (taken_sync)
+    );
+
+    assign command_free = taken_sync == request_toggle;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
@@ -107,7 +124,9 @@ module cfg_ring (
             request_toggle <= 1'b0;
         end else if (ring_load) begin
             shift          <= reply;
-            request_toggle <= ~request_toggle;
+            if (command_free) begin
+                request_toggle <= ~request_toggle;
+            end
         end else begin
             shift          <= {shift[46:0], ring_din};
         end
@@ -115,11 +134,11 @@ module cfg_ring (
 
     assign ring_dout = shift[47];
 
-    // command held for the clk side until the next load
+    // command held for the clk side until it has been copied
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             command <= '0;
-        end else if (ring_load) begin
+        end else if (ring_load & command_free) begin
             command <= shift;
         end
     end
@@ -147,9 +166,9 @@ module cfg_ring (
     // =======================================================================
 
     logic        request_sync;
-    logic        request_seen;
     logic        execute;
     logic        waiting;
+    logic        clearing;
     logic [47:0] current;
     logic [3:0]  op;
     logic [11:0] address;
@@ -261,8 +280,8 @@ module cfg_ring (
     end
 
     // Tables are refused here while the decoder cannot answer them, during
-    // its own reset or BIST, as well as when hold is low.
-    assign table_blocked = ~hold | core_reset | bist_active;
+    // its own reset or BIST, while a clear runs, and when hold is low.
+    assign table_blocked = ~hold | core_reset | bist_active | clearing;
 
     // -----------------------------------------------------------------------
     // Execution and reply
@@ -288,6 +307,13 @@ module cfg_ring (
                     finish_status = ST_UNKNOWN;
                 end
             end
+        end else if (waiting & (table_sel == SEL_CLEAR)) begin
+            // A clear is answered once the table port has taken or refused
+            // it, and then runs on its own.
+            finish = tbl_taken | tbl_reject;
+            if (tbl_reject) begin
+                finish_status = ST_REJECTED;
+            end
         end else if (waiting & (tbl_ack | tbl_reject)) begin
             finish = 1'b1;
             if (tbl_reject) begin
@@ -307,6 +333,7 @@ module cfg_ring (
             request_seen  <= 1'b0;
             execute       <= 1'b0;
             waiting       <= 1'b0;
+            clearing      <= 1'b0;
             tbl_req       <= 1'b0;
             tbl_we        <= 1'b0;
             tbl_sel       <= SEL_TRIE;
@@ -327,6 +354,14 @@ module cfg_ring (
             if (finish) begin
                 waiting       <= 1'b0;
                 answer_toggle <= ~answer_toggle;
+            end
+            // The running clear ends with the table port's acknowledge, or
+            // with its refusal when a core reset or BIST cuts it short. No
+            // other table request is made while it runs.
+            if (waiting & (table_sel == SEL_CLEAR) & tbl_taken) begin
+                clearing <= 1'b1;
+            end else if (clearing & (tbl_ack | tbl_reject)) begin
+                clearing <= 1'b0;
             end
         end
     end

@@ -159,6 +159,7 @@ module ctcdec_core (
     logic [31:0] tbl_wdata;
     logic        tbl_ack;
     logic        tbl_reject;
+    logic        tbl_taken;
     logic [31:0] tbl_rdata;
 
     cfg_ring u_ring (
@@ -193,6 +194,7 @@ module ctcdec_core (
         .tbl_wdata        (tbl_wdata),
         .tbl_ack          (tbl_ack),
         .tbl_reject       (tbl_reject),
+        .tbl_taken        (tbl_taken),
         .tbl_rdata        (tbl_rdata)
     );
 
@@ -210,6 +212,7 @@ module ctcdec_core (
     logic [5:0]  rd_gray;
     logic        bist_hold;
     logic        bist_hold_rx;
+    logic        bist_mode_rx;
     logic        rx_idle;
 
     rx_receiver u_rx (
@@ -228,6 +231,7 @@ module ctcdec_core (
         .rd_gray      (rd_gray),
         .core_ready   (core_ready),
         .bist_hold_rx (bist_hold_rx),
+        .bist_mode_rx (bist_mode_rx),
         .idle         (rx_idle),
         .drops_gray   (rx_drops_gray)
     );
@@ -296,6 +300,7 @@ module ctcdec_core (
         .tbl_wdata        (tbl_wdata),
         .tbl_ack          (tbl_ack),
         .tbl_reject       (tbl_reject),
+        .tbl_taken        (tbl_taken),
         .tbl_rdata        (tbl_rdata),
         .cnt_frames       (cnt_frames),
         .cnt_closed_drops (cnt_closed_drops),
@@ -382,6 +387,7 @@ module ctcdec_core (
         .program_word    (program_word),
         .bist_hold       (bist_hold),
         .bist_hold_rx    (bist_hold_rx),
+        .bist_mode_rx    (bist_mode_rx),
         .decoder_idle    (decoder_idle),
         .rx_idle         (rx_idle),
         .bist_active     (bist_active),

@@ -35,6 +35,7 @@ module decoder #(
     input  logic [31:0]       tbl_wdata,
     output logic              tbl_ack,
     output logic              tbl_reject,
+    output logic              tbl_taken,
     output logic [31:0]       tbl_rdata,
 
     // counters
@@ -322,6 +323,7 @@ module decoder #(
         .tbl_wdata     (tbl_wdata),
         .tbl_ack       (tbl_ack),
         .tbl_reject    (tbl_reject),
+        .tbl_taken     (tbl_taken),
         .tbl_rdata     (tbl_rdata),
         .access_valid  (access_valid),
         .access_we     (access_we),

@@ -220,8 +220,10 @@ module epoch_prep
 
         next[3].stay_pb = sat_add(stage[2].total, {4'd0, post[0]});
         next[3].repeat_pnb = (stage[2].sym == 5'd0) ? INF : sat_add(stage[2].pnb, {4'd0, post_of(post, stage[2].sym)});
+        // p(28) is waived at end of utterance in the merge of a word end,
+        // as in its word-end child below
         next[3].merged = sat_add((stage[2].sym == stage[2].merge_sym) ? stage[2].merge_pb : stage[2].merge_total,
-                                 {4'd0, post_of(post, stage[2].sym)});
+                                 (eou && stage[2].sym == 5'd28) ? 12'd0 : {4'd0, post_of(post, stage[2].sym)});
         next[3].word_base = eou ? stage[2].total : sat_add(stage[2].total, {4'd0, post[28]});
 
         merge_sum = {2'd0, stage[5].merged, 3'd0} + {1'b0, lm_term};

@@ -165,10 +165,29 @@ module frame_sched
     assign frame_complete = wr_ptr != rd_ptr;
     assign header_present = hdr_ptr != rd_ptr;
 
-    // frames are passed one a cycle while the decoder is held in reset
-    logic reset_step;
+    // Frames are passed one a cycle while the decoder is held in reset or
+    // BIST. A core reset passes only the frames complete in its first
+    // cycle: a frame still arriving then is decoded after the reset. BIST
+    // passes every frame buffered while its mode is set.
+    logic       reset_step;
+    logic       core_reset_seen;
+    logic [5:0] reset_wr_ptr;
+    logic [5:0] reset_end;
 
-    assign reset_step = flush && frame_complete;
+    assign reset_end = core_reset_seen ? reset_wr_ptr : wr_ptr;
+    assign reset_step = bist_hold ? frame_complete : (core_reset && reset_end != rd_ptr);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_reset_seen <= 1'b0;
+            reset_wr_ptr <= '0;
+        end else begin
+            core_reset_seen <= core_reset;
+            if (core_reset && !core_reset_seen) begin
+                reset_wr_ptr <= wr_ptr;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -743,8 +762,11 @@ module frame_sched
     always_comb begin
         take_ok = (!finish_pending || (finish_count <= 4'd1 && wb_active && !wb_started && !wb_busy))
             && (drain <= 4'd1 || drained_early);
+        // A frame with an empty beam finishes in the cycle it is taken, so
+        // no other finish may be due then: none pending, and no frame past
+        // its last fetch waiting for its own.
         if (valid_slots == 5'd0) begin
-            take_ok = !finish_pending && !wb_active;
+            take_ok = !finish_pending && !wb_active && !run_held;
         end
     end
 

@@ -17,6 +17,7 @@ module mbist_ctrl
     // holds for the functional logic
     output logic              bist_hold,
     output logic              bist_hold_rx,
+    output logic              bist_mode_rx,
     input  logic              decoder_idle,
     input  logic              rx_idle,
 
@@ -108,6 +109,7 @@ module mbist_ctrl
         .rst_n     (rst_n),
         .bist_mode (bist_mode),
         .idle      (decoder_idle),
+        .mode      (),
         .hold      (hold),
         .enable    (enable),
         .arm       (arm),
@@ -120,6 +122,7 @@ module mbist_ctrl
         .rst_n     (rx_rst_n),
         .bist_mode (bist_mode),
         .idle      (rx_idle),
+        .mode      (bist_mode_rx),
         .hold      (bist_hold_rx),
         .enable    (enable_rx),
         .arm       (arm_rx),

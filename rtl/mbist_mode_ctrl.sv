@@ -7,6 +7,7 @@ module mbist_mode_ctrl (
     input  logic rst_n,
     input  logic bist_mode,
     input  logic idle,
+    output logic mode,
     output logic hold,
     output logic enable,
     output logic arm,
@@ -26,9 +27,9 @@ module mbist_mode_ctrl (
 
     state_t     state;
     logic [1:0] count;
-    logic       mode;
 
-    // BIST mode arrives raw from the TAP update register
+    // BIST mode arrives raw from the TAP update register. Its synchronized
+    // value is an output too, for a hold that must not wait for the state.
     sync_bit #(
         .STAGES (2)
     ) u_mode_sync (

@@ -26,6 +26,7 @@ module rx_receiver (
     // holds
     input  logic        core_ready,
     input  logic        bist_hold_rx,
+    input  logic        bist_mode_rx,
     output logic        idle,
 
     // drop counter, Gray coded for the ring
@@ -253,7 +254,9 @@ module rx_receiver (
         if (!rst_n) begin
             rx_ready <= 1'b0;
         end else begin
-            rx_ready <= room & core_ready_sync & ~bist_hold_rx;
+            // low from the synchronized BIST mode on, which is never later
+            // than core_ready_sync after rst_n, until BIST releases its hold
+            rx_ready <= room & core_ready_sync & ~bist_mode_rx & ~bist_hold_rx;
         end
     end
 

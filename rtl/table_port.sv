@@ -17,6 +17,7 @@ module table_port (
     input  logic [31:0]       tbl_wdata,
     output logic              tbl_ack,
     output logic              tbl_reject,
+    output logic              tbl_taken,
     output logic [31:0]       tbl_rdata,
 
     // to the memory owners
@@ -59,15 +60,19 @@ module table_port (
             clear_row <= '0;
             tbl_ack <= 1'b0;
             tbl_reject <= 1'b0;
+            tbl_taken <= 1'b0;
             tbl_rdata <= '0;
         end else if (flush) begin
             // an access cut short by a reset or BIST is answered as rejected
             tbl_ack <= 1'b0;
             tbl_reject <= tbl_req || state != TP_IDLE;
+            tbl_taken <= 1'b0;
             state <= TP_IDLE;
         end else begin
             tbl_ack <= 1'b0;
             tbl_reject <= tbl_req && !accept;
+            // a request is either taken or refused in the cycle after it
+            tbl_taken <= accept;
 
             case (state)
                 TP_IDLE: begin

@@ -163,14 +163,14 @@ reason = "in test mode the reset pin bypasses the synchronizers so that the test
 scheme = "synchroniser"
 from   = ["u_core.u_rx.wr_gray", "u_core.u_rx.hdr_gray", "u_core.u_rx.drops_gray",
           "u_core.u_decoder.u_sched.rd_gray", "u_core.u_ring.request_toggle",
-          "u_core.u_ring.answer_toggle", "u_core.u_ring.core_ready",
+          "u_core.u_ring.answer_toggle", "u_core.u_ring.request_seen", "u_core.u_ring.core_ready",
           "u_core.u_mbist.u_fb_a.*progress*", "u_core.u_mbist.u_fb_b.*progress*"]
 reason = "Gray-coded frame pointers and drop count, ring handshake toggles, core ready, BIST progress counts"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_ring.command", "u_core.u_ring.reply_hold"]
-reason = "ring command and reply, held until the other side has seen the synchronized toggle"
+reason = "ring command and reply, held until the other side has seen the synchronized toggle: the ring side takes a new command only once the clk side's returned request_seen shows the last one copied, and the clk side copies it only on its synchronized request toggle"
 
 [[crossing]]
 scheme = "static"

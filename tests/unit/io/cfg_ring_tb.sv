@@ -34,6 +34,7 @@ module cfg_ring_tb;
     logic [31:0] tbl_wdata;
     logic        tbl_ack = 1'b0;
     logic        tbl_reject = 1'b0;
+    logic        tbl_taken = 1'b0;
     logic [31:0] tbl_rdata = '0;
 
     always #25 ring_clk = ~ring_clk;
@@ -71,6 +72,7 @@ module cfg_ring_tb;
         .tbl_wdata        (tbl_wdata),
         .tbl_ack          (tbl_ack),
         .tbl_reject       (tbl_reject),
+        .tbl_taken        (tbl_taken),
         .tbl_rdata        (tbl_rdata)
     );
 
@@ -134,17 +136,24 @@ module cfg_ring_tb;
             errors++;
             $display("FAIL %0t: tbl_req longer than one cycle", $time);
         end
+        // As the table port: a request is taken or refused in the cycle
+        // after it, and a taken one acknowledged later, a clear 20 cycles on.
         if (tbl_req) begin
             requests++;
             fork
                 begin
-                    repeat (3) @(posedge clk);
-                    tbl_ack    <= ~answer_reject;
+                    tbl_taken  <= ~answer_reject;
                     tbl_reject <= answer_reject;
-                    tbl_rdata  <= answer_data;
                     @(posedge clk);
-                    tbl_ack    <= 1'b0;
+                    tbl_taken  <= 1'b0;
                     tbl_reject <= 1'b0;
+                    if (!answer_reject) begin
+                        repeat ((tbl_sel == 2'd3) ? 20 : 1) @(posedge clk);
+                        tbl_ack   <= 1'b1;
+                        tbl_rdata <= answer_data;
+                        @(posedge clk);
+                        tbl_ack   <= 1'b0;
+                    end
                 end
             join_none
         end
