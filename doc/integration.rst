@@ -147,9 +147,9 @@ section 4).
 Domain          Reset alone by               Effect
 =============== ============================ ===================================================
 ``clk``         ``CORE_RESET`` ring command  decoder, channel state and output formatter held
-                                             for 64 cycles, every channel closed, buffered
-                                             frames discarded and counted in ``RESET_DROPS``,
-                                             a record being sent cut short
+                                             for 64 cycles, every channel closed, frames
+                                             complete when it begins discarded and counted in
+                                             ``RESET_DROPS``, a record being sent cut short
 ``rx_clk``      none, only ``rst_n``         bytes ignored and not counted while in reset,
                                              ``rx_ready`` low until both sides of the frame
                                              buffer are out of reset
@@ -172,15 +172,18 @@ before the count in its header is reached, and discard it.
 The host configures the chip over the ring. The ring is a 48-bit shift
 register on ``ring_clk``, sent and received most significant bit first,
 and the reply to a command is shifted out while the next command but one
-is shifted in. At least 400 ns must separate two ``ring_load`` edges, and
-``CLEAR_TABLES`` takes 1,100 ``clk`` cycles (ctcdec interface reference,
-section 4). After ``rst_n`` the host sends the commands below in order.
+is shifted in. At least 400 ns must separate two ``ring_load`` edges.
+``CLEAR_TABLES`` is answered once it has started and then runs for about
+1,100 ``clk`` cycles, during which table accesses are rejected (ctcdec
+interface reference, section 4). After ``rst_n`` the host sends the
+commands below in order.
 
 ==== ================================== ============================================================
 Step Command                            Purpose
 ==== ================================== ============================================================
 1    ``WRITE_REG`` 0x00, data 1         sets ``CONTROL.hold``, so no frame starts
-2    ``CLEAR_TABLES``                   zero in every table row, reply awaited (status 1)
+2    ``CLEAR_TABLES``                   zero in every table row
+     ``READ_REG`` 0x01, repeated        until ``STATUS.idle`` is 1, when the clear has ended
 3    ``WRITE_TRIE``, ``WRITE_BIGRAM``,  the non-zero rows of the trie, both bigram ways and the
      ``WRITE_UNIGRAM``                  unigram table
 4    ``WRITE_REG`` 0x05                 ``ROOT_START``
@@ -190,7 +193,8 @@ Step Command                            Purpose
 ==== ================================== ============================================================
 
 A table access is rejected with status 2 while ``hold`` is low, while a
-frame is being decoded, while the core reset is held and while BIST runs.
+frame is being decoded, while the core reset is held, while a clear runs
+and while BIST runs.
 Frames may be sent once ``hold`` is clear. Each channel starts with a frame
 that carries ``sou``. The same steps follow a memory BIST, which leaves
 every table at zero and every channel closed, and a scan test.

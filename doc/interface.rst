@@ -191,8 +191,13 @@ command, and it is loaded with the reply to the previous command. The reply
 to command n is therefore shifted out while command n+2 is shifted in.
 
 At least 400 ns (8 cycles at 20 MHz) must separate two ``ring_load`` edges.
-The reply to a command is then complete when the next command is loaded,
-except after ``CLEAR_TABLES``, which takes 1,100 ``clk`` cycles.
+The reply to every command is then complete when the next command is
+loaded. ``CLEAR_TABLES`` is answered once the clear has started and runs
+for about 1,100 ``clk`` cycles after that, and a command loaded meanwhile
+receives its own reply: status 2 for a table access or a clear, and the
+usual reply for any other command, which is executed. A command loaded
+before the previous one has been taken into the ``clk`` domain, which only
+a shorter spacing allows, is ignored.
 
 4.2 Command and reply words
 ---------------------------
@@ -232,7 +237,7 @@ The reply status is one of the following.
 Status Meaning
 ====== ==========================================================================
 0      no command was loaded before (first reply after ``rst_n``)
-1      done
+1      done, or for ``CLEAR_TABLES`` started (``STATUS.idle`` is low until the clear ends)
 2      rejected: a table access or clear while ``CONTROL.hold`` is low, while the
        decoder is busy or in reset, while BIST runs, or while a clear is running
 3      unknown op
@@ -329,12 +334,12 @@ reset ends is accepted: a header in the first ``rx_clk`` cycle in which
 in reset for 64 ``clk`` cycles. The ring, the registers, the receiver and the
 synchronizers of every crossing are not reset. While the core reset is held,
 ``rx_ready`` is low, and the decoder steps its frame pointer one frame per
-cycle up to the synchronized write pointer. Each slot passed this way,
-including a slot completed with the abort mark, is counted in
-``RESET_DROPS``. BIST passes the buffered slots in the same way while BIST
-mode is set. A frame whose bytes are still arriving is
-not passed, and is decoded after the reset if its channel is open, which it
-is not unless the frame carries ``sou``. A frame being decoded is abandoned
+cycle up to the synchronized write pointer of the reset's first cycle. Each
+slot passed this way, including a slot completed with the abort mark, is
+counted in ``RESET_DROPS``. BIST passes every buffered slot in the same way
+for as long as BIST mode is set. A frame whose bytes are still arriving when
+the core reset begins is not passed, and is decoded after the reset if its
+channel is open, which it is not unless the frame carries ``sou``. A frame being decoded is abandoned
 without a record, and a record that was being sent is cut short. The
 ``CORE_RESET`` command itself is answered with status 1.
 
@@ -350,12 +355,14 @@ table write or read while ``hold`` is low          rejected, status 2, tables un
 table access with ``hold`` set, frame in progress  rejected, status 2 (the frame is finished first)
 table access while the core reset is held          rejected, status 2
 table access while BIST runs                       rejected, status 2
+table access or clear while a clear runs           rejected, status 2
 register command while the core reset is held      executed, status 1
 register write while decoding                      takes effect at the start of the next frame
 BIST mode set with frames in flight                the frame in progress is abandoned without a record,
                                                    buffered frames are discarded (``RESET_DROPS``),
-                                                   a frame arriving is aborted (``RX_DROPS``), and all
-                                                   channels close
+                                                   a frame arriving is aborted (``RX_DROPS``), all
+                                                   channels close, and a record whose first byte
+                                                   has entered the output FIFO is sent whole
 ``CORE_RESET`` during a ring command               commands are executed in order, the reset among them
 ``CORE_RESET`` while BIST runs                     no effect on BIST
 frame for a closed channel without ``sou``         dropped, ``CLOSED_DROPS``

@@ -122,8 +122,9 @@ domain alone does.
 Domain          Reset alone by               Effect
 =============== ============================ ===================================================
 ``clk``         ``CORE_RESET`` ring command  decoder, channel state and output formatter held
-                                             for 64 cycles, every channel closed, buffered
-                                             frames discarded, a record being sent cut short
+                                             for 64 cycles, every channel closed, frames
+                                             complete when it begins discarded, a record
+                                             being sent cut short
 ``rx_clk``      none, only ``rst_n``         bytes ignored and not counted while in reset,
                                              ``rx_ready`` low until both sides of the frame
                                              buffer are out of reset
@@ -272,7 +273,8 @@ With b = post[0] and p(c) = post[c], the candidates are formed as follows.
   else INF. If P has a merge parent M, pnb' = lse(pnb', add(base, p(P.sym)))
   with base = M.pb if P.sym equals M.sym and M.total otherwise. For
   P.sym = 28 the second operand also includes ``term(ctx(M), w)``, where w is
-  the word of P's newer entry. The record keeps P's fields, with parent = P's
+  the word of P's newer entry, and leaves out p(28) in a frame with ``eou``
+  (6.7). The record keeps P's fields, with parent = P's
   slot and stay = 1.
 - Letter child c (1 to 27): suppressed if an old prefix has P as merge parent
   and c as sym. Otherwise pb' = INF, pnb' = add(base, p(c)) with base = P.pb
@@ -337,8 +339,9 @@ and its records carry no words until the next ``sou``.
 6.7 End of utterance
 --------------------
 
-For a frame with ``eou``, candidates are formed as in 6.4 except that a
-word-end child's p(28) is not added, and only candidates at the root (start
+For a frame with ``eou``, candidates are formed as in 6.4 except that p(28)
+is not added to a word end, either in a word-end child or in the merge
+operand of a stay candidate with sym 28, and only candidates at the root (start
 equal to ``ROOT_START``) are ranked. The record carries the first ranked
 candidate's words, older entry first and new word last, none of them marked
 forced, and no words when nothing is ranked. The channel is then closed.
