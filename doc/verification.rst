@@ -199,7 +199,10 @@ document, and rows of the ctcdec design review.
        phases, none of which may report done before its 2,048 writes or
        report a failure, the first after ``rx_clk`` has been stopped from
        the clearing of BIST mode until it is set again, the last with a
-       header in the first ``rx_clk`` cycle of the BIST hold
+       header in the first ``rx_clk`` cycle of the BIST hold, then BIST set
+       at seven times around the load of an end-of-utterance record, each
+       followed by ``FRAMES``, ``STATUS.idle`` with ``hold`` set and
+       decoding
      - interface 2.3 and 5.3, memory BIST 3, 6, 7 and 8, specification 4,
        R7, S6
    * - resets
@@ -242,8 +245,10 @@ document, and rows of the ctcdec design review.
        ``sou``, a ring command shifted from the first ``ring_clk`` edge after
        ``rst_n`` rises, an utterance ending without a space, one ending on a
        space, one-frame utterances on a closed and an open channel, ``sou``
-       restart, a register write while a frame is decoded
-     - R7, R8, interface 4.3 and 5.3, specification 4 and 6.7
+       restart, a register write while a frame is decoded, frames with an
+       empty beam between frames of another channel, a word completed in
+       the end-of-utterance frame
+     - R7, R8, interface 3.2, 4.3 and 5.3, specification 4, 6.6 and 6.7
    * - history
      - two or more forced releases, an entry live across 32 pushes, a forced
        release when the best prefix has no entry, four interleaved
@@ -353,7 +358,9 @@ around a reset or BIST applied during decoding, and the window closes when
 are not given to the model, and every frame after the window opens its
 channel with ``sou``, so the records after it are exact again. A record cut
 short by the reset ends with the window. Counters whose
-value depends on that timing are not read until another reset clears them.
+value depends on that timing are not read until another reset clears them,
+except where a ring step asks for ``FRAMES`` to equal the model's count plus
+the records received in windows since the last ``CORE_RESET`` or ``rst_n``.
 
 Two cases depend on timing that the pins fix well enough to be exact. In
 the register case the write of ``PRUNE_THRESHOLD`` is loaded about 60
@@ -366,6 +373,39 @@ after ``rst_n`` rises. A synchronizer of one to three stages loses its top
 one to three bits, which turns the ``CORE_RESET`` code 9 into ``WRITE_REG``
 (1), and the register read back shows which was executed. The other
 ``rst_n`` cases start the first ring command on the third edge.
+
+In the empty-beam case of the utterance run, at a ``PRUNE_THRESHOLD`` of 51,
+channel 13 decodes four frames and ranks nothing in its fifth, so its beam
+stays empty. Channel 19 then opens with one live prefix, and frames of
+channels 13, 19 and 13 follow back to back. A frame with an empty beam is
+finished as soon as it is taken, while the frame of channel 19 ahead of it
+may still wait for its own finish. All nine records are compared in order,
+and ``FRAMES``, cleared by a ``CORE_RESET`` before the case, must read 9.
+
+The utterance run ends with tables of three words (``tables_eou.hex``).
+Symbols 1 and 2 alone are words 5 and 6 at cost 0, and the pair 1 2 is word
+7 at a unigram cost of 40, with slot 9 carrying a lookahead of 20. Channel 0
+receives symbols 1, 2 and 2 and then blank with ``eou``, each at cost 0 and
+every other symbol at 200. The end-of-utterance record must carry word 7,
+because p(28) is left out at ``eou`` both for a word-end child and in the
+merge operand of a stay candidate with symbol 28. Every other reading costs
+at least 200.
+
+The bist run ends with a sweep of BIST entries around the load of a
+one-word end-of-utterance record, with the same three-word tables on
+channel 14. At each of seven steps the first three frames are decoded with
+the decoder idle, and the last frame is sent one ``rx_clk`` cycle later
+than at the step before, against an Update-DR of ``TEST_CTRL`` at a fixed
+time after the IR scan. With the RTL of this revision the BIST hold rises
+from three cycles after the record's header enters the output FIFO to three
+cycles before it would enter, and at the fourth step in the same cycle as
+the header. A record must then be sent whole or not at all,
+``FRAMES`` must equal the records received, ``STATUS.idle`` must rise with
+``hold`` set after the BIST, and the next step's frames must be decoded.
+The placement was found with a probe of the decoder's state outside the
+repository, so the wait must be checked again after a change to the
+decoder's timing. The output FIFO never fills in any run (it holds at most
+7 bytes), so a record held back by a full FIFO at BIST entry is not reached.
 
 5. Figures
 ==========
@@ -463,6 +503,7 @@ File                        Content
 ``tables_workload.hex``     row count, then one ring write a line, full lexicon,
                             rows read by the workload
 ``tables_small.hex``        row count, then one ring write a line, 50-word lexicon
+``tables_eou.hex``          row count, then one ring write a line, three-word lexicon
 =========================== ===========================================================
 
 A step holds its code in bits [287:280], a mode in [279:272], two 16-bit

@@ -54,6 +54,7 @@ module ctcdec_tb;
   localparam logic [7:0] CHECK_ADDR   = 8'd2;
   localparam logic [7:0] CHECK_DATA   = 8'd4;
   localparam logic [7:0] BIST_POLL    = 8'd8;
+  localparam logic [7:0] ADD_LOOSE    = 8'd16;
 
   localparam int STIM_DEPTH   = 4096;
   localparam int RECORD_DEPTH = 4096;
@@ -125,6 +126,7 @@ module ctcdec_tb;
   logic [79:0]  records        [0:RECORD_DEPTH-1];
   logic [47:0]  small_table    [0:TABLE_DEPTH];
   logic [47:0]  workload_table [0:TABLE_DEPTH];
+  logic [47:0]  eou_table      [0:TABLE_DEPTH];
 
   string test_name;
   real   clk_period;
@@ -615,6 +617,9 @@ module ctcdec_tb;
   real         bist_done_time;
   real         bist_start_time;
 
+  // records received in loose windows before the last CORE_RESET or rst_n
+  int          loose_records_base;
+
   // rst_n clears the ring register, so the 48 bits that follow its release
   // are zero, and the reply shifted out ahead of the second command has
   // status 0.
@@ -631,6 +636,7 @@ module ctcdec_tb;
     ring_load_times.push_back(0.0);
     last_load_time = -1000.0;
     reply_count = 0;
+    loose_records_base = loose_records;
   endtask
 
   task automatic ring_compare(input logic [47:0] got);
@@ -688,6 +694,8 @@ module ctcdec_tb;
     @(posedge ring_clk);
     last_load_time = $realtime;
     reply_count = 0;
+    if (command[47:44] == 4'd9)
+      loose_records_base = loose_records;
     @(negedge ring_clk);
     ring_load = 1'b0;
 
@@ -695,19 +703,31 @@ module ctcdec_tb;
     check.checks      = checks;
     check.reply       = reply;
     check.command     = command;
+
+    // FRAMES counts the records that a loose window let through unjudged
+    if ((checks & ADD_LOOSE) != 0)
+      check.reply[31:0] = reply[31:0] + 32'(loose_records - loose_records_base);
     ring_checks.push_back(check);
     ring_load_times.push_back(last_load_time);
   endtask
+
+  function automatic logic [47:0] table_row(input int which, input int index);
+    case (which)
+      0:       return small_table[index];
+      1:       return workload_table[index];
+      default: return eou_table[index];
+    endcase
+  endfunction
 
   task automatic load_tables(input int which);
     logic [47:0] command;
     int          count;
 
-    count = which == 0 ? int'(small_table[0][23:0]) : int'(workload_table[0][23:0]);
+    count = int'(table_row(which, 0) & 48'hFFFFFF);
     if (count == 0 || count > TABLE_DEPTH)
       fail($sformatf("table file %0d has a bad row count %0d", which, count));
     for (int i = 1; i <= count; i++) begin
-      command = which == 0 ? small_table[i] : workload_table[i];
+      command = table_row(which, i);
       ring_transfer(command, {4'd1, command[43:32], 32'h0}, 8'(CHECK_STATUS | CHECK_ADDR | CHECK_DATA));
     end
   endtask
@@ -840,11 +860,13 @@ module ctcdec_tb;
     $readmemh($sformatf("tests/cases/scenarios/%s.rec.hex", test_name), records);
     $readmemh("tests/cases/scenarios/tables_small.hex", small_table);
     $readmemh("tests/cases/scenarios/tables_workload.hex", workload_table);
+    $readmemh("tests/cases/scenarios/tables_eou.hex", eou_table);
     if (stim[0][287:280] != OP_CLOCKS || stim[0][239:120] != "ctcdec scenario")
       fail("scenario file missing or damaged");
     if (records[0][63:40] != 24'h524543)
       fail("record file missing or damaged");
-    if (small_table[0][47:24] != 24'h544142 || workload_table[0][47:24] != 24'h544142)
+    if (small_table[0][47:24] != 24'h544142 || workload_table[0][47:24] != 24'h544142
+        || eou_table[0][47:24] != 24'h544142)
       fail("table file missing or damaged");
     record_total = int'(records[0][31:0]);
     for (int i = 0; i < RECORD_DEPTH - 1; i++)

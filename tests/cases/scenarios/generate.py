@@ -684,7 +684,7 @@ BIST_FORCED_WAIT = 60
 
 
 def run_bist(small, rng):
-    run = Run("bist", watchdog_us=1300)
+    run = Run("bist", watchdog_us=1800)
     run.note("memory BIST through the TAP, idle and with frames in flight")
     bist_diagnosis(run, expected=0)
     run.load_tables(small.tables, TABLE_SMALL)
@@ -849,9 +849,60 @@ def run_bist(small, rng):
         bist_mode(run, False)
     run.read_reg(cm.STATUS)
     run.read_counters((cm.RX_DROPS, cm.CLOSED_DROPS))
+
+    bist_record_sweep(run)
     run.flush_ring()
     run.end()
     return run
+
+
+# BIST mode set around the load of a one-word end-of-utterance record. The
+# header of the frame waits a number of rx_clk cycles from the sweep, and
+# Update-DR of TEST_CTRL falls a fixed time after the IR scan, so each step
+# moves the record about one clk cycle against the BIST hold.
+BIST_RECORD_GAPS = range(4, 11)
+BIST_RECORD_WAIT = 108
+
+
+def bist_record_sweep(run):
+    """Each step decodes the first three frames of channel 14 with the eou
+    tables, then sends the end-of-utterance frame and sets BIST mode as its
+    record is loaded. The record is either sent whole or not at all, so
+    FRAMES must count the records received in the window. Once BIST has
+    passed and its mode is cleared, STATUS.idle rises with hold set, and
+    decoding goes on with the next step."""
+    tables = eou_tables()
+    frames = eou_frames(14)
+    expected = cm.Model(tables)
+    if len([expected.frame(frame) for frame in frames][-1]) != 3:
+        raise RuntimeError("the end-of-utterance record of the BIST sweep is not one word")
+    run.note(f"BIST at a record load: eou tables on channel 14, header gaps of "
+             f"{BIST_RECORD_GAPS.start} to {BIST_RECORD_GAPS.stop - 1} rx_clk cycles, "
+             f"Update-DR {BIST_RECORD_WAIT} clk cycles after the IR scan")
+    run.ring(cm.OP_CORE_RESET)
+    run.wait_clk(200)
+    for gap in BIST_RECORD_GAPS:
+        run.load_tables(tables, TABLE_EOU)
+        run.frames(frames[:3])
+        run.settle()
+        run.loose_window(True)
+        run.tap_ir(IR_TEST_CTRL)
+        run.frame(frames[3], gap=gap)
+        run.wait_clk(BIST_RECORD_WAIT)
+        run.tap_dr(2, data_in=0b10, mode=1)
+        run.model.bist()
+        bist_wait(run, (WRITE_LEAST_CYCLES, BIST_LIMIT_CYCLES))
+        run.step(OP_LOOSE, arg=2)
+        bist_mode(run, False)
+        run.wait_clk(100)
+        run.loose_window(False)
+        run.read_reg(cm.FRAMES, checks=CHECK_ALL | ADD_LOOSE_RECORDS)
+        run.write_reg(cm.CONTROL, 1)
+        run.read_reg(cm.STATUS)
+    run.load_tables(tables, TABLE_EOU)
+    run.frames(frames)
+    run.settle()
+    run.read_reg(cm.FRAMES, checks=CHECK_ALL | ADD_LOOSE_RECORDS)
 
 
 def run_bist_power(small, rng):
@@ -1442,9 +1493,93 @@ def run_utterance(small, rng):
     run.settle()
     run.write_reg(cm.PRUNE_THRESHOLD, 0x1FFF)
     run.read_counters()
+
+    empty_beam_case(run)
+    eou_word_case(run)
     run.flush_ring()
     run.end()
     return run
+
+
+# ---------------------------------------------------------------------------
+# Empty beam and end-of-utterance word cases
+# ---------------------------------------------------------------------------
+
+EMPTY_CASE_THRESHOLD = 51
+
+
+def empty_beam_case(run):
+    """Channel 13 decodes four frames and then ranks nothing, so its beam
+    stays empty. Channel 19 opens with one live prefix, and the two channels
+    then follow each other back to back. Every frame of channel 13 is then
+    finished as it is taken, while the frame of channel 19 before it may
+    still wait for its own finish."""
+    thirteen = [cost_frame(13, "aio", sou=True), cost_frame(13, "tsn"), cost_frame(13, "aio"),
+                cost_frame(13, "tsn"), cost_frame(13, blank=255, letters=255, space=255)]
+    frames = thirteen + [cost_frame(19, sou=True), cost_frame(13), cost_frame(19), cost_frame(13)]
+
+    # CORE_RESET clears FRAMES, so that it counts the frames of this case
+    run.note(f"empty beam: channel 13 ranks nothing in its fifth frame at a threshold of "
+             f"{EMPTY_CASE_THRESHOLD}, then channels 19 and 13 in turn")
+    run.ring(cm.OP_CORE_RESET)
+    run.wait_clk(200)
+    run.write_reg(cm.PRUNE_THRESHOLD, EMPTY_CASE_THRESHOLD)
+    first = len(run.records)
+    run.frames(frames)
+    if any(word != cm.EMPTY_RECORD for word in run.model.channels[13].beam):
+        raise RuntimeError("the empty-beam case left channel 13 with a live prefix")
+    live = [word for word in run.model.channels[19].beam if word != cm.EMPTY_RECORD]
+    if len(live) != 1:
+        raise RuntimeError("the empty-beam case gives channel 19 more than one live prefix")
+    if len(run.records) - first != len(frames) or run.model.counters[cm.FRAMES] != len(frames):
+        raise RuntimeError("the empty-beam case does not give a record for every frame")
+    run.settle()
+    run.read_counters()
+    run.write_reg(cm.PRUNE_THRESHOLD, 0x1FFF)
+
+
+# Words 5 and 6 are the single symbols 1 and 2, and word 7 spells 1 2 at a
+# unigram cost of 40. The root list is at slot 0, and the back-offs and
+# bigram ways are zero.
+EOU_WORDS = {5: 0, 6: 0, 7: 40}
+TABLE_EOU = 2
+
+
+def eou_tables():
+    tables = cm.Tables()
+    tables.trie[0] = cm.trie_letter(1, False, 0, 8)
+    tables.trie[1] = cm.trie_letter(2, True, 0, 12)
+    tables.trie[8] = cm.trie_word_end(5, False)
+    tables.trie[9] = cm.trie_letter(2, True, 20, 16)
+    tables.trie[12] = cm.trie_word_end(6, True)
+    tables.trie[16] = cm.trie_word_end(7, True)
+    for word, cost in EOU_WORDS.items():
+        tables.unigram[word] = cm.unigram_entry(cost, 0)
+    return tables
+
+
+def eou_frames(channel):
+    """Symbols 1, 2, 2 and then blank with eou, each at cost 0 and every
+    other symbol at 200."""
+    frames = []
+    for index, symbol in enumerate((1, 2, 2, cm.BLANK)):
+        costs = [200] * cm.SYMBOLS
+        costs[symbol] = 0
+        frames.append(bytes([po.header(channel, sou=index == 0, eou=index == 3)] + costs))
+    return frames
+
+
+def eou_word_case(run):
+    """The path 1 2 blank completes word 7 in the end-of-utterance frame, for
+    its unigram cost of 40 alone, because p(28) is waived there. Any other
+    reading costs at least 200."""
+    run.note("word at the end of utterance: eou tables, symbols 1 2 2 and blank on channel 0")
+    run.load_tables(eou_tables(), TABLE_EOU)
+    run.frames(eou_frames(0))
+    if run.records[-1] != cm.record_bytes(0, 1, [(7, 0)]):
+        raise RuntimeError("the end-of-utterance record of the eou tables is not word 7")
+    run.settle()
+    run.read_counters()
 
 
 def first_edge_command(run):
@@ -1639,6 +1774,9 @@ def main(argv=None):
     count = write_table_file(os.path.join(args.out, "tables_small.hex"), lexicons["small"].tables,
                              COMMAND, f"{len(lexicons['small'].words)}-word lexicon")
     print(f"tables_small    {count} rows")
+    count = write_table_file(os.path.join(args.out, "tables_eou.hex"), eou_tables(),
+                             COMMAND, "three-word lexicon of the end-of-utterance cases")
+    print(f"tables_eou      {count} rows")
 
     for name, (which, builder) in RUNS.items():
         if args.only and name not in args.only:

@@ -54,6 +54,9 @@ CHECK_STATUS = 1
 CHECK_ADDR = 2
 CHECK_DATA = 4
 BIST_POLL = 8
+# read data compared with the model's value plus the records received in
+# loose windows since the last CORE_RESET or rst_n
+ADD_LOOSE_RECORDS = 16
 CHECK_ALL = CHECK_STATUS | CHECK_ADDR | CHECK_DATA
 
 # output pins as OP_EXPECT_PINS orders them
