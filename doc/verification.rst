@@ -41,18 +41,21 @@ periods are listed below.
 Clock        Period         Note
 ============ ============== ======================================================
 ``clk``      ``+period_ns`` 9.615 ns unless the tool gives another value
-``rx_clk``   10 ns          every run, stopped once in run ``bist``
-                            (section 4)
+``rx_clk``   10 ns          every run, stopped once in run ``bist``, 40 ns
+                            for two frames of run ``resets`` (section 4)
 ``ring_clk`` 8.2 ns         which keeps 402 ns between ``ring_load`` edges,
                             but 50 ns for the first 28 commands of run
-                            ``ring`` and while decoding settles (section 4)
+                            ``ring``, 49 ns for the next 9, and 50 ns
+                            while decoding settles (section 4)
 ``tck``      50 ns          every run
 ============ ============== ======================================================
 
 ``rst_n`` and ``trst_n`` are low from the start with all clocks running.
 ``trst_n`` is released after 300 ns, the TAP is walked to Run-Test/Idle, and
 ``rst_n`` is released 300 ns later. No output is judged before then, because
-gate-level runs start from random state.
+gate-level runs start from random state. A later ``rst_n`` step is released
+2.3 ns after a rising ``clk`` edge, or at a given time after a rising
+``rx_clk`` edge.
 
 3. Drivers and monitors
 =======================
@@ -208,8 +211,14 @@ document, and rows of the ctcdec design review.
        the first cycle of ``rx_ready`` and by a ring command or TAP scan,
        table access refused during the core reset, ``CORE_RESET`` at eight
        times after a forced release, each followed by a new utterance of
-       the same channel
-     - interface 5.1 and 5.2, specification 4, R6, R7
+       the same channel, ``CORE_RESET`` loaded as a frame with ``sou``
+       arrives, with ``hold`` set and with the decoder idle, its last byte
+       from 30 cycles before to 45 after the ``ring_load`` edge at 100 MHz
+       and 45 and 90 cycles after it at 25 MHz, then the next frame of each
+       channel, and ``rst_n`` released in BIST mode at 40 phases over one
+       ``rx_clk`` period, with ``rx_ready`` low throughout and a header on
+       the sixth rising ``rx_clk`` edge after each release refused
+     - interface 2.3, 5.1 and 5.2, specification 4, R6, R7
    * - rx_errors
      - early header before and after publication, gaps at the 4th and 20th
        byte, stray bytes, an abort while the same channel is decoded, a
@@ -217,8 +226,12 @@ document, and rows of the ctcdec design review.
      - interface 2.3 and 2.4, S1, S4
    * - ring
      - reset values, write and read-back with masks, writes to read-only and
-       unlisted addresses, refused table access, unknown ops 11 to 15, table
-       read-back, ``CLEAR_TABLES``, decoding with changed registers
+       unlisted addresses, refused table access, unknown ops 11 to 15,
+       commands loaded 2,450 ns apart while ``CLEAR_TABLES`` runs (a
+       register write and read executed, a table read, a table write and a
+       second clear refused, each reply with its own address), table
+       read-back, ``CLEAR_TABLES`` with ``STATUS.idle`` low while it runs,
+       decoding with changed registers
      - interface 4
    * - tap
      - IDCODE after reset and by instruction, scans through Pause-IR and
@@ -325,6 +338,18 @@ with a probe of the decoder's state outside the repository. The sweep keeps
 some resets inside the window if the decoder's timing moves by a few cycles,
 but the single BIST case does not, so its wait must be checked again after a
 change to the write-back timing.
+
+In the arrival case of the resets run, each frame's gap before its header
+and the delay before the ``CORE_RESET`` shift place its last byte the given
+number of cycles from the ``ring_load`` edge. The reset begins a few cycles
+after that edge. A frame complete by then is discarded and counted in
+``RESET_DROPS``, and a frame still arriving is decoded after the reset and
+opens its channel, so the next frame of its channel gives a record and that
+of a discarded frame counts in ``CLOSED_DROPS``. Every last byte lies at
+least 6 cycles from the edge, because the command and the frame's write
+pointer each take a few cycles to cross. A header sampled after ``rx_ready``
+has fallen waits for the end of the reset, so the frame placed 45 cycles
+after the edge at 100 MHz ends about 100 cycles after it.
 
 The last case of the history run compares the model with a copy in which a
 prefix with two entries in beam slot 6 takes the back-off of the highest
@@ -519,7 +544,13 @@ mistaken for passes.
   tables, and the ring run reads them back.
 - ``ring_clk`` runs at its 50 ns period for only the first 28 commands of
   the ring run and for the idle stretches of the other runs. Every other
-  ring command runs at 8.2 ns.
+  ring command runs at 8.2 ns, except the 9 commands of the ring run
+  around a running clear, which run at 49 ns.
+- The interface reference gives 1,100 cycles for ``CLEAR_TABLES``, and the
+  RTL ends the clear about 1,030 cycles after its ``ring_load`` edge. The
+  ring run loads its second clear about 1,020 cycles after the first, which
+  both figures place inside the clear. A command loaded between the two
+  figures is not tried.
 - Some checks rest on the absolute time at which a step falls: the register
   write in the utterance run, the read about 1 us after a header in the
   rx_errors run and the ring command on the first edge. They have not been

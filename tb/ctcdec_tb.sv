@@ -937,6 +937,7 @@ module ctcdec_tb;
           load_tables(arg);
         end
 
+        // mode 1 releases rst_n arg2 hundredths of a ns after a rising rx_clk edge
         OP_RESET: begin
           @(negedge rx_clk);
           #1.9;
@@ -949,7 +950,12 @@ module ctcdec_tb;
           rx_queue.delete();
           rx_index_queue.delete();
           wait_clk(arg);
-          #2.3;
+          if (mode[0]) begin
+            @(posedge rx_clk);
+            #(real'(arg2) / 100.0);
+          end else begin
+            #2.3;
+          end
           rst_n = 1'b1;
           reset_active = 1'b0;
           ring_after_reset();
@@ -1123,15 +1129,18 @@ module ctcdec_tb;
           measured_before = measured_frames;
         end
 
-        // mode 0 stops rx_clk low after arg more rising edges, mode 1 starts it
+        // mode 0 stops rx_clk low after arg more rising edges, mode 1 starts
+        // it, mode 2 sets its period to arg tenths of a ns
         OP_RX_CLOCK: begin
           if (mode == 8'd0) begin
             repeat (arg) @(posedge rx_clk);
             rx_clock_stopped = 1'b1;
             if (rx_clk)
               @(negedge rx_clk);
-          end else begin
+          end else if (mode == 8'd1) begin
             rx_clock_stopped = 1'b0;
+          end else begin
+            rx_period = real'(arg) / 10.0;
           end
         end
 

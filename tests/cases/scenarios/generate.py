@@ -919,6 +919,8 @@ def run_resets(small, rng):
     run.settle()
     run.read_counters()
 
+    core_reset_arrivals(run, small)
+
     # CORE_RESET in mid-traffic. RESET_DROPS then depends on how far the
     # decoder had come, and only rst_n clears it, so it is not read again.
     exact = [address for address in cm.COUNTERS if address != cm.RESET_DROPS]
@@ -956,9 +958,91 @@ def run_resets(small, rng):
     run.tap_dr(32, expected=IDCODE, mask=0xFFFFFFFF)
     run.settle()
     run.read_counters(exact)
+
+    # rst_n released while BIST runs, at 40 phases over one rx_clk period.
+    # BIST mode is kept through it, so rx_ready stays low, and a header
+    # sampled on the sixth rising rx_clk edge after each release is refused.
+    # The bench takes a queued frame 4.5 ns after a rising edge, so a
+    # release later than that in the period needs one cycle less of gap.
+    bist_mode(run, True, start=True)
+    run.model.bist()
+    run.wait_clk(20)
+    run.step(OP_READY_LOW, arg=1)
+    for index in range(40):
+        phase = 0.125 + 0.25 * index
+        run.reset(30, phase_ns=phase)
+        run.frame(bytes([po.header(9, sou=True)]) + bytes(29), mode=FRAME_NOT_READY,
+                  gap=5 if phase < 4.5 else 4)
+        run.rx_sync()
+    run.read_reg(cm.RX_DROPS)
     run.flush_ring()
+    run.step(OP_READY_LOW, arg=0)
+    bist_mode(run, False)
     run.end()
     return run
+
+
+# Last byte of a frame in clk cycles after the ring_load edge of a
+# CORE_RESET: with hold set, with the decoder idle, and with the decoder idle
+# and rx_clk at 25 MHz. A frame complete when the reset begins is discarded,
+# and one still arriving is decoded after it. Every frame ends at least 6
+# cycles from the edge, because the command and the frame's write pointer
+# each take a few cycles to cross. A header that rx_ready refuses waits for
+# the end of the reset, which moves the last byte later.
+ARRIVALS_HELD = (-30, -18, -7, 14)
+ARRIVALS_IDLE = (6, 22, 30, 34, 45)
+ARRIVALS_SLOW = (45, 90)
+CLK_NS = 9.615
+
+# A frame's record has left by this many clk cycles after its last byte,
+# with the decoder idle. The wait is fixed, so that a lost record shows as
+# the wrong record rather than as a watchdog.
+RECORD_WAIT = 250
+
+
+def arrival_timing(offset, rx_ns, ring_ns):
+    """Gap before the header in rx_clk cycles, and delay before the ring
+    shift in ring_clk edges, that put the last byte of a frame sent with a
+    CORE_RESET about offset clk cycles after that command's ring_load edge."""
+    lead = offset * CLK_NS - (30 * rx_ns - 49 * ring_ns)
+    if lead >= 0:
+        return round(lead / rx_ns), 0
+    return 0, round(-lead / ring_ns)
+
+
+def core_reset_arrivals(run, small):
+    channels = iter(range(12, 32))
+    utterances = []
+
+    def arrival(offset, rx_ns=10.0):
+        channel = next(channels)
+        frames = po.utterance(small, channel, "ten", seed=70 + channel, eou=False)
+        gap, delay = arrival_timing(offset, rx_ns, run.ring_ns)
+        kept = offset > 0
+        run.frame(frames[0], gap=gap, feed=not kept)
+        run.ring(cm.OP_CORE_RESET, delay=delay)
+        if kept:
+            run.feed(frames[0])
+        run.rx_sync()
+        run.wait_clk(RECORD_WAIT)
+        utterances.append(frames)
+
+    run.write_reg(cm.CONTROL, 1)
+    for offset in ARRIVALS_HELD:
+        arrival(offset)
+    run.write_reg(cm.CONTROL, 0)
+    run.wait_clk(RECORD_WAIT)
+    for offset in ARRIVALS_IDLE:
+        arrival(offset)
+    run.rx_period(40.0)
+    for offset in ARRIVALS_SLOW:
+        arrival(offset, rx_ns=40.0)
+    run.rx_period(10.0)
+
+    # the channel of a discarded frame stays closed
+    run.frames(frames[1] for frames in utterances)
+    run.settle()
+    run.read_counters()
 
 
 # Waits in clk cycles from the last byte of the forcing frame to the start
@@ -1082,6 +1166,25 @@ def run_ring(tiny, rng):
     # write and read back
     write_and_read(0xFFFFFFFF)
 
+    # Commands loaded while CLEAR_TABLES runs. The clear is answered at once,
+    # table accesses and a second clear are refused with their own
+    # addresses, and register commands execute. The bench loads back-to-back
+    # commands 50 ring_clk cycles apart, so ring_clk runs at 49 ns here to
+    # load them 2,450 ns apart, as a host that starts each shift on the edge
+    # after the previous load does at 20 MHz. The second clear then falls
+    # about 1,020 clk cycles after the first.
+    run.clocks(49.0)
+    run.write_reg(cm.CONTROL, 1)
+    run.ring(cm.OP_CLEAR_TABLES, 0x123)
+    run.write_reg(cm.WORD_PENALTY, 77)
+    run.ring_rejected(cm.OP_READ_TRIE, 0xFFF)
+    run.ring_rejected(cm.OP_WRITE_TRIE, 0x009, 0x55AA55AA)
+    run.ring_rejected(cm.OP_CLEAR_TABLES, 0x456)
+    run.read_reg(cm.WORD_PENALTY)
+    run.wait_clk(1200)
+    run.read_reg(cm.WORD_PENALTY)
+    run.ring(cm.OP_READ_TRIE, 0x009)
+
     # The rest goes faster, at the ring_clk of the other runs.
     run.clocks(8.2)
     for value in (0xA5A5A5A5, 0x5A5A5A5A):
@@ -1126,9 +1229,11 @@ def run_ring(tiny, rng):
     run.ring(op + 1, address)
     run.read_reg(cm.STATUS)
 
-    # CLEAR_TABLES empties every table
+    # CLEAR_TABLES empties every table, and STATUS.idle is low while it runs
     run.ring(cm.OP_CLEAR_TABLES)
+    run.ring_answered(cm.OP_READ_REG, cm.STATUS, read=0)
     run.wait_clk(CLEAR_TABLES_CYCLES + 100)
+    run.read_reg(cm.STATUS)
     for op, address, data in writes[::5]:
         run.ring(op + 1, address)
 

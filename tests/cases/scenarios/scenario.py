@@ -260,6 +260,14 @@ class Run:
         self.model.reply = reply
         self.step(OP_RING, CHECK_ALL, 0, 0, command.to_bytes(6, "big") + reply.to_bytes(6, "big"))
 
+    def ring_answered(self, op, address=0, data=0, read=0, status=cm.STATUS_DONE):
+        """A command whose reply rests on timing that the model does not
+        track (a clear still running). The model does not execute it."""
+        command = ring_command(op, address, data)
+        reply = (status << 44) | ((address & 0xFFF) << 32) | (read & 0xFFFFFFFF)
+        self.model.reply = reply
+        self.step(OP_RING, CHECK_ALL, 0, 0, command.to_bytes(6, "big") + reply.to_bytes(6, "big"))
+
     def write_reg(self, address, value):
         return self.ring(cm.OP_WRITE_REG, address, value)
 
@@ -420,6 +428,9 @@ class Run:
         """Stops rx_clk low after a number of rising edges, or starts it."""
         self.step(OP_RX_CLOCK, int(running), edges)
 
+    def rx_period(self, period_ns):
+        self.step(OP_RX_CLOCK, 2, round(period_ns * 10))
+
     def wait_records(self, count=None):
         self.step(OP_WAIT_RECORDS, arg=self.records_expected if count is None else count)
 
@@ -442,9 +453,13 @@ class Run:
 
     # resets
 
-    def reset(self, cycles=20):
-        """rst_n low for a number of clk cycles."""
-        self.step(OP_RESET, arg=cycles)
+    def reset(self, cycles=20, phase_ns=None):
+        """rst_n low for a number of clk cycles. With phase_ns given, it is
+        released that long after the next rising rx_clk edge."""
+        if phase_ns is None:
+            self.step(OP_RESET, arg=cycles)
+        else:
+            self.step(OP_RESET, 1, cycles, round(phase_ns * 100))
         self.model.reset()
 
     def loose_window(self, on):
