@@ -90,6 +90,12 @@ def reset_streams(lexicon, seed):
     after = ps.utterance(lexicon, channels[0], ps.random_text(lexicon, rng, 2), seed=seed + 99)
     closed = bytes([channels[1]]) + after[1][1:]
     after = interleave(rng, [after, [closed]])
+
+    # A start of utterance ends the traffic before the reset, so that a
+    # reset that meets its end keeps a frame that opens its channel.
+    channel = min(set(range(32)) - set(channels))
+    text = ps.random_text(lexicon, random.Random(seed + 98), 1)
+    before.append(ps.utterance(lexicon, channel, text, seed=seed + 98)[0])
     return before, after
 
 
@@ -159,19 +165,24 @@ def main(argv=None):
         got = [line.strip() for line in handle if line.strip()]
 
     if reset_kind is not None:
-        # records before the reset are a prefix of the undisturbed run
+        # Records before the reset are a prefix of the undisturbed run. The
+        # frames complete when the reset decides are decoded, abandoned in
+        # the decoder (at most 3) or dropped and counted. The later ones are
+        # kept and decoded after it, on channels that it has closed.
         released = [line for line in result.stdout.splitlines() if line.startswith("reset released")]
         if not released:
             print(f"FAIL {args.name} seed {args.seed}: reset never released")
             return 1
         words = released[0].replace(",", "").split()
-        done, drops = int(words[6]), int(words[9])
+        done, drops, complete = int(words[6]), int(words[9]), int(words[12])
         for frame in before[:done]:
             record = model.frame(frame)
             if record is not None:
                 expected.append(record.hex())
-        lost = len(before) - done - drops
-        print(f"  {done} records before the reset, {drops} buffered frames dropped, {lost} abandoned")
+        lost = complete - done - drops
+        kept = before[complete:]
+        print(f"  {done} records before the reset, {drops} buffered frames dropped, {lost} abandoned, "
+              f"{len(kept)} kept")
         if done < 1 or lost < 0 or lost > 3:
             print(f"FAIL {args.name} seed {args.seed}: frame accounting")
             return 1
@@ -180,10 +191,19 @@ def main(argv=None):
         else:
             model.bist()
             model.tables_lost = False
-        for frame in after:
+        for frame in kept + after:
             record = model.frame(frame)
             if record is not None:
                 expected.append(record.hex())
+
+        # counters at the end: no drop after the reset, closed drops exact
+        final = [line for line in result.stdout.splitlines() if line.startswith("frames ")]
+        words = final[-1].split() if final else []
+        if len(words) < 13 or int(words[5]) != model.counters[cm.CLOSED_DROPS] \
+                or int(words[12]) != drops:
+            print(f"FAIL {args.name} seed {args.seed}: counters {' '.join(words[4:])}, expected "
+                  f"closed {model.counters[cm.CLOSED_DROPS]} reset drops {drops}")
+            return 1
 
     errors = 0
     for index in range(max(len(got), len(expected))):

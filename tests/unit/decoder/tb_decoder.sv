@@ -521,6 +521,14 @@ module tb_decoder #(
     int split;
     logic reset_done;
 
+    // A core reset drops the frames complete in its first cycle, and BIST
+    // those complete before its hold ends. No frame completes within a few
+    // cycles of that cycle, because the write pointer's synchronizer would
+    // then decide, and frames_complete counts those completed before it.
+    int decide_at = -100;
+    int frames_written = 0;
+    int frames_complete = 0;
+
     initial begin
         string kind;
         reset_done = 1'b0;
@@ -528,10 +536,12 @@ module tb_decoder #(
         if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 64;
         if (!$value$plusargs("reset_kind=%s", kind)) kind = "core";
         if (reset_at >= 0) begin
+            decide_at = (kind == "core") ? reset_at : reset_at + reset_cycles;
             wait (cycle == reset_at);
             $display("reset %s at cycle %0d, records so far %0d", kind, cycle, record_count);
             if (kind == "core") begin
                 core_reset <= 1'b1;
+                frames_complete = frames_written;
             end else begin
                 bist_hold <= 1'b1;
             end
@@ -540,10 +550,14 @@ module tb_decoder #(
                 $display("ERROR idle low at the end of the BIST hold");
                 errors++;
             end
+            if (kind != "core") begin
+                frames_complete = frames_written;
+            end
             core_reset <= 1'b0;
             bist_hold <= 1'b0;
             @(posedge clk);
-            $display("reset released at cycle %0d, records %0d, reset drops %0d", cycle, record_count, cnt_reset_drops);
+            $display("reset released at cycle %0d, records %0d, reset drops %0d, frames complete %0d",
+                     cycle, record_count, cnt_reset_drops, frames_complete);
             reset_done = 1'b1;
         end
     end
@@ -623,8 +637,10 @@ module tb_decoder #(
                 end
                 repeat (3) @(posedge clk);
             end
+            while (cycle >= decide_at - 4 && cycle <= decide_at + 1) @(posedge clk);
             wr_ptr = wr_ptr + 6'd1;
             wr_gray <= to_gray(wr_ptr);
+            frames_written++;
             written_at[frame] = cycle;
             hdr_gray <= to_gray(wr_ptr);
             repeat (gap) @(posedge clk);
