@@ -331,15 +331,17 @@ reset ends is accepted: a header in the first ``rx_clk`` cycle in which
 --------------
 
 ``CORE_RESET`` holds the decoder, the output formatter and the channel state
-in reset for 64 ``clk`` cycles. The ring, the registers, the receiver and the
-synchronizers of every crossing are not reset. While the core reset is held,
-``rx_ready`` is low, and the decoder steps its frame pointer one frame per
-cycle up to the synchronized write pointer of the reset's first cycle. Each
-slot passed this way, including a slot completed with the abort mark, is
-counted in ``RESET_DROPS``. BIST passes every buffered slot in the same way
-for as long as BIST mode is set. A frame whose bytes are still arriving when
-the core reset begins is not passed, and is decoded after the reset if its
-channel is open, which it is not unless the frame carries ``sou``. A frame being decoded is abandoned
+in reset for 64 ``clk`` cycles. The ring, the registers, the receiver and
+the synchronizers of every crossing are not reset. While the core reset is
+held, ``rx_ready`` is low, from about four ``clk`` cycles after the reset
+begins, since the receiver samples it through a synchronizer. The decoder
+steps its frame pointer one frame per cycle up to the synchronized write
+pointer of the reset's first cycle. Each slot passed this way, including a
+slot completed with the abort mark, is counted in ``RESET_DROPS``. BIST
+passes every buffered slot in the same way for as long as BIST mode is set.
+A frame whose bytes are still arriving when the core reset begins is not
+passed, and is decoded after the reset if its channel is open, which it is
+not unless the frame carries ``sou``. A frame being decoded is abandoned
 without a record, and a record that was being sent is cut short. The
 ``CORE_RESET`` command itself is answered with status 1.
 
