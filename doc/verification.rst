@@ -113,7 +113,9 @@ row, then ``ROOT_START`` and ``hold`` cleared. All runs but the workload and
 the ring run use a 50-word lexicon built by the lexicon compiler (308
 writes), with the root's child list at slot 0, so that decoding is defined
 from the first cycle after ``rst_n``. The ring run writes a lexicon of 8
-words command by command.
+words command by command. The latency run also loads a lexicon of the 110
+one- and two-letter words over the letters a to j, with unigram costs of 0
+to 12 and no bigrams (330 writes, one ring command each).
 
 The workload decodes with the tables of the full 1,024-word lexicon of
 ``tests/cases/lexicon.py``, but loads only the rows that its decoding can
@@ -180,7 +182,9 @@ document, and rows of the ctcdec design review.
        have been decoded: an end-of-utterance frame giving a three-word
        record, a frame with a forced release and two releases (a 7-byte
        record, at a prune threshold of 80), and a frame with six merges
-       followed at once by a one-slot frame of another channel
+       followed at once by a one-slot frame of another channel, then eight
+       utterances of 14 frames of the one- and two-letter lexicon, every
+       frame sent to an idle decoder (section 5)
      - R4, R10, R11, specification 6.7
    * - bist
      - ``BIST_DIAG`` zero after reset, built-in March C- with the decoder idle
@@ -377,7 +381,7 @@ Figure                         Run          Measured
 ============================== ============ =====================================================
 ``frame_cycles``               workload     mean spacing of record completions, records 16 to 304
 ``same_channel_frame_cycles``  same_channel mean spacing of record completions, records 4 to 24
-``result_latency_cycles``      latency      longest of the run's three measured frames, from
+``result_latency_cycles``      latency      longest of the run's 116 measured frames, from
                                             the edge that samples the frame's 30th byte to
                                             the rising ``tx_clk`` edge that launches the
                                             record's last byte
@@ -420,15 +424,35 @@ on has qualified since the previous such step. The figure that the sign-off
 tool takes from the workload therefore always covers the stress frames.
 
 The specification's idle bound holds for every frame, so the latency run
-measures three kinds of frame and prints each as a line ``LATENCY frame F
-record R cycles K``, and ``result_latency_cycles`` is the longest of them.
-An end-of-utterance frame loads its record straight from the best candidate.
-The frame with a forced release and two releases is the longer one, because
-its record waits for the forced release, the floor of the kept survivors and
-two release steps. The frame with six merges is the shortest, but its record
-must not wait for the last fetch of the one-slot frame behind it, because
-each record is held only until a fixed time after its own frame's last
-fetch. The sign-off tool compares the figure with ``frame_cycles`` of the
+measures every frame that it sends to an idle decoder and prints each as a
+line ``LATENCY frame F record R cycles K``. ``result_latency_cycles`` is the
+longest of them, and the line before it names that frame's record bytes. A
+measured frame fails the run if the record before it was launched less than
+100 cycles before the frame's last byte was sampled.
+
+The first three frames are sent after the frames before them have been
+decoded. An end-of-utterance frame loads its record straight from the best
+candidate. The frame with a forced release and two releases waits for the
+forced release, the floor of the kept survivors and two release steps. The
+frame with six merges is the shortest, but its record must not wait for the
+last fetch of the one-slot frame behind it, because each record is held only
+until a fixed time after its own frame's last fetch.
+
+The run then sends eight utterances of 14 frames of the one- and two-letter
+lexicon on channel 30, one frame at a time. Each frame follows the previous
+record by at least 200 cycles. Six utterances are the first that a seeded
+search finds with a record that carries a forced release and two words,
+with each posterior 0 with a probability of one half to seven tenths and
+otherwise 20 to 255, at ``LM_SCALE`` 0, 1 and 2 in turn. Prefixes of this
+lexicon split the same letters into different words, so words pile up
+until a release is forced. The longest of these frames decides its
+releases only after its copy of the list has been sent back to place 0 by
+a late insertion and has read all 16 survivors again. The other two
+utterances are built to give a forced release and three words: every
+survivor holds two words, differing in the first, and completes the same
+third word in one space frame. The expected records come from the model.
+
+The sign-off tool compares the figure with ``frame_cycles`` of the
 workload, so a frame that costs less than the mean is held to a looser
 bound than its own cost gives.
 
@@ -528,16 +552,17 @@ mistaken for passes.
   of the mode controller's step count.
 - ``bench_bist_cycles`` depends on where the 8.2 ns ring polls fall, so a
   change ahead of the first BIST can move it by up to about 42 cycles.
-- The frames of the latency run with a forced release and two releases
-  were found by a random search of cost frames with the model. No frame
-  was found that ranks 16 candidates, merges some of them, forces a release
-  and releases two words while its best candidate comes from the last slot
-  fetched, which would give the longest write-back ahead of a record. No run
-  decodes such a frame, so ``result_latency_cycles`` may fall short of the
-  longest idle latency.
+- The latency run's frames with a forced release and two words were found
+  by random searches with the model, which does not know when a late
+  insertion sends the copy of the list back. A search of 60 such utterances
+  with this run's distribution found no frame longer than the run's own.
+  One with each posterior 0 with a probability of 0.15 to 0.3, and other
+  unigram costs, read 172.2 cycles (record ``9E 80 57 00 0C``), so
+  ``result_latency_cycles`` may fall about 3 cycles short of the longest
+  idle latency.
 - The watchdog is a time limit, not a progress check. The workload,
   same_channel and latency runs keep wide limits (6,000 us for a 1,334 us
-  run, and 1,500 us for 185 us), so a hung mutant costs time there.
+  run, and 2,500 us for 795 us), so a hung mutant costs time there.
 
 8. Mutants
 ==========

@@ -67,6 +67,11 @@ module ctcdec_tb;
   // cost after that record (specification, idle result latency).
   localparam real ARRIVAL_MARGIN_CYCLES = 48.0;
 
+  // A frame is measured for latency only if the record before it left at
+  // least this long before its last byte, by which time write-back has
+  // finished that record's frame.
+  localparam real IDLE_MARGIN_CYCLES = 100.0;
+
   // -------------------------------------------------------------------------
   // Pins
   // -------------------------------------------------------------------------
@@ -487,6 +492,8 @@ module ctcdec_tb;
   real         frame_cycles_max;
   int          latency_frames;
   real         latency_max;
+  int          latency_frame;
+  int          latency_record;
 
   initial begin
     measured_frames  = 0;
@@ -494,9 +501,19 @@ module ctcdec_tb;
     frame_cycles_max = 0.0;
     latency_frames   = 0;
     latency_max      = 0.0;
+    latency_frame    = 0;
+    latency_record   = 0;
     for (int i = 0; i < FRAME_DEPTH; i++)
       frame_end_time[i] = 1.0e12;
   end
+
+  function automatic string record_text(input logic [79:0] expected);
+    string text;
+    text = $sformatf("%02h", expected[55:48]);
+    for (int i = 1; i < 1 + 2 * int'(expected[55:54]); i++)
+      text = {text, $sformatf(" %02h", expected[55 - 8 * i -: 8])};
+    return text;
+  endfunction
 
   task automatic measure_frame(input int index, input logic [79:0] expected);
     int  frame;
@@ -882,8 +899,11 @@ module ctcdec_tb;
             fail("record still open at the end");
           if (record_index != record_total)
             fail($sformatf("%0d records of %0d", record_index, record_total));
-          if (latency_frames > 0)
+          if (latency_frames > 0) begin
+            $display("LATENCY longest of %0d: frame %0d record %0d bytes %s", latency_frames,
+                     latency_frame, latency_record, record_text(records[latency_record]));
             $display("FIGURE result_latency_cycles %0.1f", latency_max);
+          end
           if (measured_frames > 0)
             $display("FIGURE frame_cycles_max %0.0f", frame_cycles_max);
           else if (record_index > 0)
@@ -1058,10 +1078,15 @@ module ctcdec_tb;
         OP_FIGURE_LAT: begin
           if (arg2 >= record_index)
             fail("latency record not received");
+          if (arg2 > 0 && frame_end_time[arg] - record_time[arg2 - 1] < IDLE_MARGIN_CYCLES * clk_period)
+            fail($sformatf("frame %0d measured for latency with the decoder busy", arg));
           cycles = (record_time[arg2] - frame_end_time[arg]) / clk_period;
           $display("LATENCY frame %0d record %0d cycles %0.1f", arg, arg2, cycles);
-          if (latency_frames == 0 || cycles > latency_max)
+          if (latency_frames == 0 || cycles > latency_max) begin
             latency_max = cycles;
+            latency_frame = arg;
+            latency_record = arg2;
+          end
           latency_frames++;
         end
 

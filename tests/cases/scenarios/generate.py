@@ -576,10 +576,128 @@ def check_forced_frames(small, frames, threshold, ranked, last_slot):
         raise RuntimeError("a forced latency frame has lost its case")
 
 
+
+# ---------------------------------------------------------------------------
+# Forced releases at an idle decoder
+# ---------------------------------------------------------------------------
+
+SHORT_LETTERS = "abcdefghij"
+SHORT_CHANNEL = 30
+UTTERANCE_FRAMES = 14
+IDLE_CYCLES = 200
+ZERO_SHARES = (0.5, 0.6, 0.7)
+
+
+class ShortWords(lx.Lexicon):
+    """Every one- and two-letter word over the given letters, with unigram
+    costs of 0 to 12 and no bigrams. Prefixes then split the same letters
+    into different words, so they seldom agree on a word, and words pile
+    up until a release is forced."""
+
+    def __init__(self, letters, seed=lx.SEED):
+        self.words = sorted(set(letters) | {a + b for a in letters for b in letters})
+        self.number = {word: n for n, word in enumerate(self.words)}
+        (_, self.backoffs, ways, _, self.stored_pairs,
+         self.dropped_pairs) = lx.make_language_model(self.words, seed, 0)
+        rng = random.Random(seed)
+        self.costs = [rng.randint(0, 12) for _ in self.words]
+        unigram = [cm.unigram_entry(cost, backoff) for cost, backoff in zip(self.costs, self.backoffs)]
+        unigram += [0] * (cm.LM_ROWS - len(unigram))
+        image, root_start, self.statistics = lx.compile_trie(self.words, self.costs,
+                                                             root_at_end=False)
+        self.tables = cm.Tables(image, ways[0], ways[1], unigram, root_start)
+        self.root = lx.build_trie(self.words, self.costs)
+
+
+def forced_words(record):
+    """Word count of a record whose first word was forced out, else 0."""
+    count = record[0] >> 6
+    return count if count and record[1] >> 7 else 0
+
+
+def zero_utterance(rng, channel):
+    """Frames whose posteriors are each 0 with a probability of one half to
+    seven tenths, and otherwise 20 to 255."""
+    share = rng.choice(ZERO_SHARES)
+    frames = []
+    for index in range(UTTERANCE_FRAMES):
+        costs = [0 if rng.random() < share else rng.randint(20, 255) for _ in range(cm.SYMBOLS)]
+        header = po.header(channel, index == 0, index == UTTERANCE_FRAMES - 1)
+        frames.append(bytes([header] + costs))
+    return frames
+
+
+def forced_utterances(short, rng, count):
+    """The first count utterances, at LM_SCALE 0, 1 and 2 in turn, in which
+    some record carries a forced release and two words."""
+    found = []
+    while len(found) < count:
+        scale = len(found) % 3
+        frames = zero_utterance(rng, SHORT_CHANNEL)
+        model = cm.Model(short.tables)
+        model.write_reg(cm.LM_SCALE, scale)
+        if any(forced_words(model.frame(frame)) == 2 for frame in frames):
+            found.append((scale, frames))
+    return found
+
+
+# First words of five letters and their two-letter extensions, a second
+# word of one letter and a third of two, each closed by a frame that only
+# a space passes. At the third space every survivor holds two words and
+# completes a third, so the best survivor's first word is forced out, the
+# other survivors are dropped, and the second and third words are released
+# with it.
+def three_word_utterance(rng, channel):
+    letters = SHORT_LETTERS
+    third = rng.sample(letters, 2)
+    space = ({}, 255, 0, 255)
+    plan = [({letter: 0 for letter in rng.sample(letters, 5)}, 255, 255, 255),
+            ({letter: 0 for letter in rng.sample(letters, 4)}, 0, 255, 255), space,
+            ({rng.choice(letters): 0}, 255, 255, 255), space,
+            ({third[0]: 0}, 255, 255, 255), ({third[1]: 0}, 255, 255, 255), space]
+    while len(plan) < UTTERANCE_FRAMES - 1:
+        plan.append(({letter: 0 for letter in rng.sample(letters, 3)}, 255, 0, 255))
+    plan.append(({}, 0, 255, 255))
+    frames = plan_frames(channel, plan)
+    frames[-1] = bytes([frames[-1][0] | 0x40]) + frames[-1][1:]
+    return frames
+
+
+def three_word_utterances(short, rng, count):
+    found = []
+    while len(found) < count:
+        scale = len(found) % 3
+        frames = three_word_utterance(rng, SHORT_CHANNEL)
+        model = cm.Model(short.tables)
+        model.write_reg(cm.LM_SCALE, scale)
+        if forced_words([model.frame(frame) for frame in frames][7]) != 3:
+            raise RuntimeError("a three-word utterance of the latency run has lost its case")
+        found.append((scale, frames))
+    return found
+
+
+def idle_utterances(run, utterances):
+    """Each frame alone, then its record, then IDLE_CYCLES, so the decoder
+    is idle at every last byte, and each frame's latency is measured.
+    ring_clk slows down meanwhile, because the ring is idle."""
+    for scale, frames in utterances:
+        run.write_reg(cm.LM_SCALE, scale)
+        run.clocks(50.0)
+        for frame in frames:
+            index = run.frame(frame)
+            run.rx_sync()
+            run.wait_records()
+            run.step(OP_FIGURE_LATENCY, 0, index, run.records_expected - 1)
+            run.wait_clk(IDLE_CYCLES)
+        run.clocks(8.2)
+
+
 def run_latency(small, rng):
-    run = Run("latency", watchdog_us=1500)
+    run = Run("latency", watchdog_us=2500)
     run.note("idle decoder, three-word end-of-utterance record, a frame with a forced "
-             "release and two releases, a frame with six merges and a one-slot frame behind it")
+             "release and two releases, a frame with six merges and a one-slot frame behind it, "
+             "then utterances of one- and two-letter words with forced releases of two and "
+             "three words, one frame at a time")
     run.load_tables(small.tables, TABLE_SMALL)
 
     def three_words(model, records, frames):
@@ -623,6 +741,14 @@ def run_latency(small, rng):
     run.frame(cost_frame(7, "aio", blank=60, sou=True))
     run.settle()
     run.step(OP_FIGURE_LATENCY, 0, last, run.records_expected - 2)
+    run.read_counters()
+
+    # forced releases of two and three words, one frame at a time
+    short = ShortWords(SHORT_LETTERS)
+    run.load_tables(short.tables, None)
+    idle_utterances(run, forced_utterances(short, random.Random(f"{SEED}-latency-forced"), 6))
+    idle_utterances(run, three_word_utterances(short, random.Random(f"{SEED}-latency-three"), 2))
+    run.write_reg(cm.LM_SCALE, cm.REGISTER_RESET[cm.LM_SCALE])
     run.read_counters()
     run.flush_ring()
     run.end()

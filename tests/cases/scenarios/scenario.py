@@ -277,7 +277,8 @@ class Run:
 
     def load_tables(self, tables, which, registers=None):
         """hold, CLEAR_TABLES, the non-zero rows, ROOT_START and registers.
-        A partial load writes its rows as ring steps, one command each."""
+        A partial load, or a load of tables without a table file (which
+        None), writes its rows as ring steps, one command each."""
         self._close_load()
         self.write_reg(cm.CONTROL, 1)
         self.ring(cm.OP_CLEAR_TABLES)
@@ -285,7 +286,10 @@ class Run:
         first = len(self.steps)
         partial = self.partial_loads.get(self.name, [])
         partial = partial[len(self.loads)] if len(self.loads) < len(partial) else None
-        if partial is None:
+        if partial is None and which is None:
+            for op, address, data in tables.nonzero_writes():
+                self.ring(op, address, data)
+        elif partial is None:
             for op, address, data in tables.nonzero_writes():
                 self.model.ring(ring_command(op, address, data))
             self.step(OP_LOAD_TABLES, arg=which)
