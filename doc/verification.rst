@@ -115,7 +115,8 @@ writes), with the root's child list at slot 0, so that decoding is defined
 from the first cycle after ``rst_n``. The ring run writes a lexicon of 8
 words command by command. The latency run also loads a lexicon of the 110
 one- and two-letter words over the letters a to j, with unigram costs of 0
-to 12 and no bigrams (330 writes, one ring command each).
+to 12 and no bigrams (330 writes, one ring command each), and then the same
+words with unigram costs drawn from seed 1 (another 330 writes).
 
 The workload decodes with the tables of the full 1,024-word lexicon of
 ``tests/cases/lexicon.py``, but loads only the rows that its decoding can
@@ -183,8 +184,9 @@ document, and rows of the ctcdec design review.
        record, a frame with a forced release and two releases (a 7-byte
        record, at a prune threshold of 80), and a frame with six merges
        followed at once by a one-slot frame of another channel, then eight
-       utterances of 14 frames of the one- and two-letter lexicon, every
-       frame sent to an idle decoder (section 5)
+       utterances of 14 frames of the one- and two-letter lexicon and
+       one with sparse posteriors, every frame sent to an idle decoder
+       (section 5)
      - R4, R10, R11, specification 6.7
    * - bist
      - ``BIST_DIAG`` zero after reset, built-in March C- with the decoder idle
@@ -381,7 +383,7 @@ Figure                         Run          Measured
 ============================== ============ =====================================================
 ``frame_cycles``               workload     mean spacing of record completions, records 16 to 304
 ``same_channel_frame_cycles``  same_channel mean spacing of record completions, records 4 to 24
-``result_latency_cycles``      latency      longest of the run's 116 measured frames, from
+``result_latency_cycles``      latency      longest of the run's 130 measured frames, from
                                             the edge that samples the frame's 30th byte to
                                             the rising ``tx_clk`` edge that launches the
                                             record's last byte
@@ -451,6 +453,18 @@ a late insertion and has read all 16 survivors again. The other two
 utterances are built to give a forced release and three words: every
 survivor holds two words, differing in the first, and completes the same
 third word in one space frame. The expected records come from the model.
+
+The last utterance uses the second set of unigram costs, and each of its
+posteriors is 0 with a probability of 0.15, 0.2 or 0.3. Of the first 30
+utterances that a search seeded with 5 finds with a forced release of two
+or three words, it is the one in which the model takes the best candidate
+of a forced two-word record from the last of 16 live slots and leaves no
+word behind. That candidate is written back last, so the record waits
+longest. The frame is sent 19 cycles later than the others, which places
+its last byte at the ``rx_clk`` and ``tx_clk`` phases that gave the longest
+latency over delays of 0 to 25 cycles (171.1 to 173.0 cycles). It reads
+173.0 cycles (record ``9E 80 57 00 0C``) and sets
+``result_latency_cycles``.
 
 The sign-off tool compares the figure with ``frame_cycles`` of the
 workload, so a frame that costs less than the mean is held to a looser
@@ -552,17 +566,19 @@ mistaken for passes.
   of the mode controller's step count.
 - ``bench_bist_cycles`` depends on where the 8.2 ns ring polls fall, so a
   change ahead of the first BIST can move it by up to about 42 cycles.
-- The latency run's frames with a forced release and two words were found
-  by random searches with the model, which does not know when a late
-  insertion sends the copy of the list back. A search of 60 such utterances
-  with this run's distribution found no frame longer than the run's own.
-  One with each posterior 0 with a probability of 0.15 to 0.3, and other
-  unigram costs, read 172.2 cycles (record ``9E 80 57 00 0C``), so
-  ``result_latency_cycles`` may fall about 3 cycles short of the longest
-  idle latency.
+- The latency run's frames with a forced release were found by random
+  searches with the model, which knows neither when a late insertion sends
+  the copy of the list back nor the clock phases. Of 6,000 sparse
+  utterances (seeds 1 to 200), the model marked 17 frames with the best
+  candidate in the last slot. All were simulated, 13 of them at 26 delays,
+  and none read more than 173.0 cycles, so ``result_latency_cycles`` may
+  still fall short of the longest idle latency.
+- Any change ahead of the sparse utterance moves its phases, and its
+  frame can then read up to 1.9 cycles less until the delay is chosen
+  again.
 - The watchdog is a time limit, not a progress check. The workload,
   same_channel and latency runs keep wide limits (6,000 us for a 1,334 us
-  run, and 2,500 us for 795 us), so a hung mutant costs time there.
+  run, and 2,500 us for 994 us), so a hung mutant costs time there.
 
 8. Mutants
 ==========

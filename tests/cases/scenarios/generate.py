@@ -586,6 +586,12 @@ SHORT_CHANNEL = 30
 UTTERANCE_FRAMES = 14
 IDLE_CYCLES = 200
 ZERO_SHARES = (0.5, 0.6, 0.7)
+SPARSE_SHARES = (0.15, 0.2, 0.3)
+
+# The measured frame of a sparse utterance is sent 19 cycles late, which
+# puts its last byte at the worst rx_clk phase for the pointer synchronizer
+# and the tx_clk phase. Any change ahead of it in the run moves that phase.
+LAST_SLOT_DELAY = 19
 
 
 class ShortWords(lx.Lexicon):
@@ -615,10 +621,10 @@ def forced_words(record):
     return count if count and record[1] >> 7 else 0
 
 
-def zero_utterance(rng, channel):
-    """Frames whose posteriors are each 0 with a probability of one half to
-    seven tenths, and otherwise 20 to 255."""
-    share = rng.choice(ZERO_SHARES)
+def zero_utterance(rng, channel, shares=ZERO_SHARES):
+    """Frames whose posteriors are each 0 with a probability drawn from
+    shares, and otherwise 20 to 255."""
+    share = rng.choice(shares)
     frames = []
     for index in range(UTTERANCE_FRAMES):
         costs = [0 if rng.random() < share else rng.randint(20, 255) for _ in range(cm.SYMBOLS)]
@@ -627,18 +633,35 @@ def zero_utterance(rng, channel):
     return frames
 
 
-def forced_utterances(short, rng, count):
+def forced_utterances(short, rng, count, shares=ZERO_SHARES, words=(2,)):
     """The first count utterances, at LM_SCALE 0, 1 and 2 in turn, in which
-    some record carries a forced release and two words."""
+    some record carries a forced release and a word count in words."""
     found = []
     while len(found) < count:
         scale = len(found) % 3
-        frames = zero_utterance(rng, SHORT_CHANNEL)
+        frames = zero_utterance(rng, SHORT_CHANNEL, shares)
         model = cm.Model(short.tables)
         model.write_reg(cm.LM_SCALE, scale)
-        if any(forced_words(model.frame(frame)) == 2 for frame in frames):
+        if any(forced_words(model.frame(frame)) in words for frame in frames):
             found.append((scale, frames))
     return found
+
+
+def last_slot_utterances(short, utterances):
+    """The utterances with a forced two-word record whose best candidate
+    comes from the last of 16 live slots, with no word left behind."""
+    kept = []
+    for scale, frames in utterances:
+        probe = ReleaseProbe(short.tables)
+        probe.write_reg(cm.LM_SCALE, scale)
+        for frame in frames:
+            record = probe.frame(frame)
+            if forced_words(record) == 2 and len(probe.old_live) == 16 \
+                    and probe.best_source == probe.old_live[-1] \
+                    and not probe.cases[-1].get("word_left"):
+                kept.append((scale, frames, len(probe.cases) - 1))
+                break
+    return kept
 
 
 # First words of five letters and their two-letter extensions, a second
@@ -676,19 +699,20 @@ def three_word_utterances(short, rng, count):
     return found
 
 
-def idle_utterances(run, utterances):
+def idle_utterances(run, utterances, late=(None, 0)):
     """Each frame alone, then its record, then IDLE_CYCLES, so the decoder
     is idle at every last byte, and each frame's latency is measured.
+    late names a frame and the cycles by which it is sent later.
     ring_clk slows down meanwhile, because the ring is idle."""
     for scale, frames in utterances:
         run.write_reg(cm.LM_SCALE, scale)
         run.clocks(50.0)
-        for frame in frames:
+        for position, frame in enumerate(frames):
             index = run.frame(frame)
             run.rx_sync()
             run.wait_records()
             run.step(OP_FIGURE_LATENCY, 0, index, run.records_expected - 1)
-            run.wait_clk(IDLE_CYCLES)
+            run.wait_clk(IDLE_CYCLES + (late[1] if position + 1 == late[0] else 0))
         run.clocks(8.2)
 
 
@@ -697,7 +721,7 @@ def run_latency(small, rng):
     run.note("idle decoder, three-word end-of-utterance record, a frame with a forced "
              "release and two releases, a frame with six merges and a one-slot frame behind it, "
              "then utterances of one- and two-letter words with forced releases of two and "
-             "three words, one frame at a time")
+             "three words and one with sparse posteriors, one frame at a time")
     run.load_tables(small.tables, TABLE_SMALL)
 
     def three_words(model, records, frames):
@@ -748,6 +772,16 @@ def run_latency(small, rng):
     run.load_tables(short.tables, None)
     idle_utterances(run, forced_utterances(short, random.Random(f"{SEED}-latency-forced"), 6))
     idle_utterances(run, three_word_utterances(short, random.Random(f"{SEED}-latency-three"), 2))
+
+    # sparse posteriors, best candidate from the last slot
+    sparse = ShortWords(SHORT_LETTERS, seed=1)
+    run.load_tables(sparse.tables, None)
+    found = forced_utterances(sparse, random.Random(5), 30, SPARSE_SHARES, words=(2, 3))
+    kept = last_slot_utterances(sparse, found)
+    if not kept:
+        raise RuntimeError("the sparse utterances of the latency run have lost their last-slot frame")
+    for scale, frames, position in kept:
+        idle_utterances(run, [(scale, frames)], (position, LAST_SLOT_DELAY))
     run.write_reg(cm.LM_SCALE, cm.REGISTER_RESET[cm.LM_SCALE])
     run.read_counters()
     run.flush_ring()
