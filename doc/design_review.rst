@@ -824,10 +824,10 @@ frame_cycles_max) over all runs.
        a forced release and two releases read 69.4 cycles over the mean
        frame cost on the frozen RTL.
      - serious
-     - The latency run holds such frames and reports the worst idle
-       frame. They read 46.8 over with the second copy lane and 48.6
-       without it.
-     - open, 48.6 cycles over,
+     - The latency run holds such frames, forced releases of two and
+       three words among them, and reports the worst idle frame, 57.7
+       cycles over the mean frame cost.
+     - open, 57.7 cycles over,
        ``ctcdec:goals:result_latency_over_frame_cycles``
      - bench run latency
    * - F8

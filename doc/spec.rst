@@ -512,10 +512,14 @@ total over the frame cost                                 39
 ========================================================= ========
 
 The record slot holds when the list needs no copy restart, merge or forced
-release. A frame with a forced release and two releases decides its
-releases later than the slot, and the bench's worst idle frame of this kind
-reads 163.9 cycles against a mean frame cost of 115.3, 48.6 over (design
-review, section 4).
+release. A frame with a forced release of two or three words decides its
+releases later than the slot. The worst idle frame of the bench's latency
+run is a forced release of two words whose best candidate comes from the
+last of 16 live slots. Its late insertion restarts the list copy, which
+reads all 16 survivors again before the forced release, floor and release
+steps, so its record is loaded 30 cycles after the last fetch. It reads
+173.0 cycles against a mean frame cost of 115.3, 57.7 over, and misses the
+limit (design review, section 4).
 
 Memory BIST takes 20,505 cycles against the limit of 30,000. The plan
 estimated about 32,000 cells with about 7,500 flops. The first full
