@@ -302,7 +302,7 @@ below add about 3 s. Run one after another from a build like the tool's on
 a loaded machine, the twelve runs took 34.0 s to 37.0 s together with them,
 where the same build without them took 33.9 s.
 The fill and pending back-off cases of the history and release runs add
-137 us and 13 us of simulated time. With them the tool's bench check
+137 us and 15 us of simulated time. With them the tool's bench check
 counted 40.3 s and noted that the runs took 40 s in all, on a machine that
 was also running a layout flow.
 
@@ -372,9 +372,11 @@ row of "so" with a back-off of 95 and points ``ROOT_START`` at the child list
 of "so", which opens with its word-end child. A prefix just past a word end
 then reaches a word end at its first fetch. The generator draws frames of
 cost lists and keeps two utterances whose end-of-utterance frame follows a
-frame with a forced release and whose record changes with bit 6 of the
-back-off of the word that the forced frame pushed. The frames wait under
-``hold`` and follow each other at once when it is cleared.
+frame with a forced release that keeps an entry of the best prefix. Their
+record must change when bit 6 is cleared in the back-off of the word that
+the forced frame pushed for its best prefix, as the context of that
+prefix's word-end child in beam slot 0. The frames wait under ``hold`` and
+follow each other at once when it is cleared.
 
 Where the outcome of a request depends on where the decoder is in its frame,
 the run opens a window in which records are not judged. This is used only
@@ -681,6 +683,7 @@ those of the current RTL.
    * - ``epoch_prep``, 98
      - bit 6 of ``pend_backoff[fetch_slot]`` stuck at 0 in the fetch context
      - caught by the release run, back-off of a word waiting for its push
+       in beam slot 0 after a forced release
    * - ``beam_writeback``, 424
      - ``gather_record.sym == gather_record_b.sym`` stuck at 1 in
        ``equal_pair``
@@ -792,13 +795,21 @@ record with a pending word was made by a word end, so its node is the root,
 and the lexicon compiler never gives the root a word-end child. Every
 back-off of the supplied tables is also below 64. The release run therefore
 raises one back-off to 95 and moves ``ROOT_START`` to a list that opens with
-a word-end child (section 4). In the utterances tried, the pushes of a frame
-without a forced release finished before the next frame fetched the slot.
-After a forced release the beam is compacted first, so a frame taken at the
-hand-over fetches the slot while its word is still pending. With bit 6
-cleared by hand, the release run fails on record 98, the end-of-utterance
-record of the first of the two utterances, which carries two words where
-none is expected.
+a word-end child (section 4). The pushes run after the release decision,
+lowest slot first and two cycles each, beside the next frame, which fetches
+one slot an epoch. Without a forced release, or after one that drops every
+entry of the best prefix, the pushes finish before the next frame fetches
+the slot. A forced release that keeps an entry of the best prefix shifts
+the records one slot a cycle before the pushes start, so a frame taken at
+the hand-over fetches slot 0 while its word is still pending. In the first
+utterance of the release run, slot 0 is fetched 10 cycles after the
+hand-over and its word is pushed 19 cycles after it. The generator
+therefore changes the back-off in slot 0 alone. Utterances chosen with
+every pushed word changed no longer depend on that fetch once the
+end-of-utterance merge leaves out p(28) (specification 6.4 and 6.7). With
+the mutant, the release run fails on record 147, the end-of-utterance
+record of the first of the two utterances, whose first word is "so" where
+"son" is expected.
 
 The pair compare of the write-back belongs to the copy that read two places
 a cycle after a restart. That second read lane is now tied off

@@ -214,39 +214,47 @@ def fill_matters(lexicon, frames, slot):
 
 
 class PendingChanged(cm.Model):
-    """The reference model with bit 6 of the back-off cleared for the words
-    that a frame with a forced release pushed, when the next frame of the
-    channel, an end of utterance, takes them as context."""
+    """The reference model with bit 6 of the back-off cleared for the word
+    that a frame with a forced release pushed for the prefix of beam slot
+    0, when the next frame of the channel, an end of utterance, takes it as
+    the context of that prefix's word-end child."""
 
     def __init__(self, tables):
         super().__init__(tables)
         self.fresh = {}
         self.eou = False
+        self.old = []
 
     def _decode(self, frame):
         self.eou = bool(frame[0] & 0x40)
         return super()._decode(frame)
 
+    def _candidates(self, state, channel, old, *args):
+        self.old = old
+        return super()._candidates(state, channel, old, *args)
+
     def _write_back(self, state, channel, ranked, trace):
-        new = [candidate for candidate in ranked if candidate.new_word is not None]
+        best = ranked[0] if ranked and ranked[0].new_word is not None else None
         forced = self.read_reg(cm.FORCED)
         released = super()._write_back(state, channel, ranked, trace)
         self.fresh[channel] = set()
-        if self.read_reg(cm.FORCED) != forced:
-            self.fresh[channel] = {candidate.entries[-1] for candidate in new if candidate.entries}
+        if self.read_reg(cm.FORCED) != forced and best is not None and best.entries:
+            self.fresh[channel] = {best.entries[-1]}
         return released
 
     def _context(self, state, channel, prefix):
         context, backoff = super()._context(state, channel, prefix)
-        if self.eou and prefix.entries and prefix.entries[-1] in self.fresh.get(channel, ()):
+        if self.eou and prefix is self.old[0] and prefix.entries \
+                and prefix.entries[-1] in self.fresh.get(channel, ()):
             backoff &= ~64
         return context, backoff
 
 
 def pending_case(tables, rng, channel, tries=20000):
     """Frames of cost lists whose end-of-utterance record changes with bit 6
-    of the back-off of a word that the frame before it pushed with a forced
-    release. The tables must raise that back-off to 64 or more."""
+    of the back-off of the word that the frame before it pushed for its best
+    prefix with a forced release. The tables must raise that back-off to 64
+    or more."""
     for _ in range(tries):
         count = rng.randint(3, 6)
         frames = [cost_frame(channel, blank=rng.randrange(0, 256, 8),
@@ -257,7 +265,8 @@ def pending_case(tables, rng, channel, tries=20000):
                                  space=255, eou=True))
         model = Probe(tables)
         records = [model.frame(frame) for frame in frames]
-        if not model.cases[-2]["forced"]:
+        forced = model.cases[-2]
+        if not forced["forced"] or forced["forced_no_entry"]:
             continue
         pending = PendingChanged(tables)
         changed = [pending.frame(frame) for frame in frames]
@@ -1499,9 +1508,11 @@ def run_release(small, rng):
     # The root list is moved to the list of "so", which opens with its
     # word-end child, so a prefix just past a word end reaches a word end at
     # its first fetch, and the back-off of "so" is raised to 95 (bit 6 set).
-    # A forced release compacts the beam before the pushes, so the
-    # end-of-utterance frame that is taken at the hand-over reads the pushed
-    # word from the pending list. The frames wait under hold and then follow
+    # A forced release that keeps an entry of the best prefix shifts every
+    # record, a cycle a slot, before the pushes start, so the
+    # end-of-utterance frame that is taken at the hand-over fetches slot 0
+    # while its word is still pending. Slot 0 is fetched first, so it alone
+    # is changed in the model. The frames wait under hold and then follow
     # each other at once.
     word = small.number["so"]
     tables = small.tables.copy()
