@@ -680,8 +680,12 @@ before, a reset of ``history_we`` and the ``flush`` arm of the
 scheduler's ``wb_start``. Run again on a later revision with the same RTL
 and testbench, the check gives the same figures and survivors. No sequence
 at the pins can show the last two, as the last two rows of the table and
-the paragraphs on them explain, so they have no test. Line numbers are
-those of the current RTL.
+the paragraphs on them explain, so they have no test. With the RTL that
+holds ``rx_ready`` low from the synchronized BIST mode and waives p(28) in
+the end-of-utterance merge, the check catches 26 of the 30 and 14 of the
+20 again, once the release run's pending back-off case keeps an entry of
+the best prefix (its old frames no longer depended on the back-off). Line
+numbers are those of the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -702,20 +706,20 @@ those of the current RTL.
    * - ``beam_writeback``, 1182
      - the release step no longer clears ``released_forced[words]``
      - redundant write
-   * - ``rx_receiver``, 92
+   * - ``rx_receiver``, 93
      - ``~bist_hold_rx`` stuck at 1 in ``accept``
-     - header sent by the bist run, but the drop is counted the same, one
-       ``rx_clk`` cycle later
+     - redundant term, ``rx_ready`` being low from the synchronized BIST
+       mode on
    * - ``ctcdec_core``, 72
      - scan enable stuck at 0
      - raised in the tap run, but the RTL has no scan chains
    * - ``mbist_fb_engine``, 92, port A
      - the program copied in every phase instead of the first
      - the copy can differ only if ``rx_clk`` stops during BIST
-   * - ``frame_sched``, 744
+   * - ``frame_sched``, 763
      - the early take of the next frame removed from ``take_ok``
      - timing only, in a case that no run reaches
-   * - ``frame_sched``, 925
+   * - ``frame_sched``, 947
      - ``core == CO_EPOCH && last_two`` stuck at 1 in ``finish_now``
      - timing only, records leave earlier
    * - ``working_beam``, 80, bank 2, slot 6
@@ -734,7 +738,7 @@ those of the current RTL.
      - reset of ``history_we`` removed
      - changes the write enable of the history macro only while its memory
        enable is low
-   * - ``frame_sched``, 1078
+   * - ``frame_sched``, 1100
      - ``flush`` stuck at 0 as the condition of the flush arm of
        ``wb_start``
      - equivalent, because ``copy_start`` is low during a flush
@@ -775,21 +779,14 @@ by induction (``sat -tempinduct``). Each check was also seen to fail on a
 broken copy. These checks ran once on edited copies of the modules outside
 the repository, and are not part of ``make test``.
 
-The receiver's mutant accepts a header that is sampled in the first
-``rx_clk`` cycle of the BIST hold, while the registered ``rx_ready`` is
-still high. Every byte after it is refused under the hold, so the frame is
-aborted at its second byte, before it has written a word or taken a slot.
-The drop is then counted from the abort instead of the refusal, one
-``rx_clk`` cycle later, and the receiver is busy for that one cycle, so the
-``rx_clk`` BIST engine starts one cycle later. Both differences lie behind
-synchronizers (the Gray-coded drop count and the port A progress count), and
-the ring polls that read them cannot resolve one cycle. The last of the
-back-to-back BIST runs sends exactly this header. The testbench launches it
-after the third rising ``rx_clk`` edge after Update-DR of ``TEST_CTRL``, when
-two synchronizer stages and the mode step have raised the hold, and fails
-the run if the header comes later. The run checks that no record follows and
-that ``RX_DROPS`` counts the header once. With the change made by hand the
-run still passes.
+The receiver's mutant removes the BIST hold from the header accept. The
+registered ``rx_ready`` falls on the ``rx_clk`` edge that follows the
+synchronized BIST mode, which is the edge that raises the hold, so
+``rx_ready`` is already low in every cycle of the hold and the term is
+implied by ``rx_ready``. No sequence at the pins can show the mutant. The
+last of the back-to-back BIST runs still sends a header in the first
+``rx_clk`` cycle of the hold and checks that no record follows and that
+``RX_DROPS`` counts it once.
 
 The scan enable reaches only the test-enable pins of the clock gates in the
 working beam, the sorter payload, the scheduler's posterior banks and the
