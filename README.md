@@ -9,34 +9,40 @@ sends the words that all live prefixes share out of the east pads. Ten SRAM
 macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 64-pad ring.
 
-The design is not signed off: SIGNOFF PASS is not reached, and the
-release is measured against the sign-off's open rows. Run 50, the closure
-run, is a whole flow from synthesis at commit 435830a (the frame-cost
-change, tdo's 5 pF load and every fix of run 39's failed checks), its
-clock tree built again at commit 26eb519 and its last stages run from a
-clean checkout of commit c5be56d. It meets setup (+0.143 ns at the slow
-corner) and hold (+0.050 ns) in every mode and corner, output hold at the
-tx pins, clock-pin slew (128.76 ps against 150), the electrical limits,
-DRC and LVS (`runs/layout_run50.rst`).
+The design is not signed off: SIGNOFF PASS is not reached. Release 1.0 is
+commit 6ef9311, the layout of run 50, whose one `make signoff` from a clean
+checkout (run 52, `runs/release_1_0.rst`) gave **SIGNOFF OPEN** with 26
+checks passed.
 
-Its sign-off printed SIGNOFF FAIL, for two reasons:
+Six defects of the release RTL were later shown at the pins, and are
+mended at their causes in commit e7c0acb:
 
-- three pending rows (slack, clocks and electrical) had nothing left to
-  fail under them, and are now removed;
-- the gate-level tap run of the final netlist failed a check of the bench
-  during a scan shift in test mode, where the forwarded clock's divider
-  shifts chain data. The bench now pauses that check during the shift.
+- ring commands loaded while `CLEAR_TABLES` ran were lost or answered
+  with another command's reply, and the command word was captured on an
+  edge that no synchronized toggle qualified;
+- a frame still arriving when a `CORE_RESET` began was discarded;
+- a frame taken with an empty beam in the cycle that the running frame
+  finished cost that frame its record;
+- BIST mode set as a record was loaded left a lone header in the output
+  FIFO, which hung the output, and `FRAMES` counted a record not sent;
+- at end of utterance a word end was still charged p(28) through the merge
+  of a stay candidate, in the specification, the model and the RTL;
+- `rx_ready` rose for one `rx_clk` cycle after an `rst_n` release with
+  BIST mode set.
 
-What stays open is the routing `tool:` row and two goals that three
-attempts missed:
+Each has a bench test that fails on the release RTL and passes on the
+mended one (verification document, sections 6 and 8). The mended RTL is
+laid out again from synthesis in run 54 (`runs/runs.rst`), which is not
+yet signed off. Until it is, the layout figures below are run 50's, on
+the release RTL, and the bench, coverage and mutant figures are those of
+the current RTL.
+
+What stays open besides run 54's sign-off is the routing `tool:` row and
+two goals:
 
 - the longest single frame is 142 cycles against 128;
-- the idle latency is 48.6 cycles over the frame cost against 48.
-
-Release 1.0 is commit 6ef9311. One `make signoff` from a clean checkout of
-that commit (run 52, `runs/release_1_0.rst`) gave **SIGNOFF OPEN**: 26
-checks passed, and only the routing `tool:` row and the two frame-cost
-goals stay open. Section "Release 1.0" below gives the details.
+- the worst idle latency is 57.7 cycles over the mean frame cost against
+  48 (173.0 cycles on a forced release of two words).
 
 <img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 50's final database (the same floorplan as run 39's): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
@@ -47,17 +53,19 @@ figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
 Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 50 the
-latest, the closure run from synthesis at commit 435830a with its last
-stages and sign-off at commit c5be56d, whose sign-off is recorded in
-`runs/signoff.csv` (`runs/layout_run50.rst`). The project's own
-checks on that database ran in run 52, the release sign-off.
+latest signed-off one, the closure run from synthesis at commit 435830a
+with its last stages and sign-off at commit c5be56d on the release RTL,
+whose sign-off is recorded in `runs/signoff.csv` (`runs/layout_run50.rst`).
+The project's own checks on that database ran in run 52, the release
+sign-off. The layout rows therefore describe the release RTL. Run 54 lays
+out the mended RTL and has no sign-off yet.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
 | Frame cost, 32 channels in turn                    | 128 cycles     | 115.3 cycles (mean)            | bench run `workload`, commit 435830a |
 | Frame cost, back-to-back frames of one channel     | 128 cycles     | 115.7 cycles (mean)            | bench run `same_channel`, commit 435830a |
 | Longest single frame of any bench run              | 128 cycles     | 142 cycles (184 on the frozen RTL) | every bench run, commit 435830a |
-| Result latency over frame cost, decoder idle       | 48 cycles      | 48.6 (163.9 - 115.3) on a forced-release frame with two releases (69.4 on the frozen RTL) | bench runs `latency`, `workload`, commit 435830a |
+| Result latency over frame cost, decoder idle       | 48 cycles      | 57.7 (173.0 - 115.3), the worst of 130 idle frames, on a forced release of two words (record 9E 80 57 00 0C) | bench runs `latency`, `workload`, commit f85aeda |
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 67,804 candidates of its seven runs | `tests/unit/latency`, commit 435830a |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
@@ -81,8 +89,8 @@ checks on that database ran in run 52, the release sign-off.
 | DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 50 |
 | Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | `make check-final-chains`, run 52 |
 | Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass (run 50: 23 of 24, the tap run of the final netlist failing a bench check during a scan shift, since changed) | sign-off gatesim, run 52 (release, commit 6ef9311) |
-| RTL line and branch coverage                       | 90%            | 98.6% lines, 97.0% branches    | sign-off coverage, run 52 (release, commit 6ef9311) |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, run 52 (release, commit 6ef9311) |
+| RTL line and branch coverage                       | 90%            | 98.5% lines, 96.9% branches    | sign-off coverage, commit f85aeda |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, commit f85aeda |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops, against
 the plan's estimate of 32,000 cells. The specification's plan is corrected
