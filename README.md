@@ -166,7 +166,9 @@ Release 1.0 is the layout of run 50 with the hand-off views that
   - the goal of at most 128 cycles for the longest single frame, missed
     at 142 cycles;
   - the goal of at most 48 cycles of idle result latency over the frame
-    cost, missed at 48.6 cycles.
+    cost, listed then as missed at 48.6 cycles; the latency run that
+    measures forced releases of two and three words reads 57.7 on the
+    mended RTL.
 - **Not signed off.** Those three items. The release is otherwise judged
   against every limit of the specification.
 - **Building the views.** Run `make handoff` from a checkout, with the
@@ -283,8 +285,10 @@ The main open items are these:
   repeater step for these was tried as far as legalization; it is not
   in the flow.
 - The longest single frame is 142 cycles against 128, and the worst idle
-  latency 48.6 cycles over the mean frame cost against 48 (design review,
-  findings F1, F2 and F7). A frame of the channel just decoded cannot
+  latency 57.7 cycles over the mean frame cost against 48 (design review,
+  findings F1, F2 and F7). The latency's worst frame is a forced release
+  of two words whose list copy restarts and reads all 16 survivors again
+  before the release steps. A frame of the channel just decoded cannot
   start earlier than 128 cycles after its predecessor, 131 with a
   language-model lookup, in this architecture.
 - tdo meets every electrical item on the 5 pF that the revised limits give
@@ -298,13 +302,18 @@ The main open items are these:
 - Placements at the pinned 12 threads do not always match: run 42's
   equals run 39's, while a placement run beside run 42 and run 49's
   placement of run 48's commit differ (physical flow document, section 7).
-- Mutants: the tool's draw on commit 4f3b1f7 catches 26 of 30 over all
+- Mutants: the tool's draw on commit f85aeda catches 26 of 30 over all
   modules and 14 of 20 in control logic, exactly at the bars. Its prover
   could not read its model of this RTL (a signal defined twice in the
   model it writes, while Verilator's lint finds no net with two drivers),
   so no survivor was tried for equivalence; one of them was proved
   equivalent on the RTL before commit 435830a (verification document,
   section 8).
+- Weaknesses of the mended RTL's tests: no run fills the output FIFO, so
+  a record held back by a full FIFO when BIST mode is set is not
+  exercised; the BIST-entry sweep and the latency run's worst frame rest
+  on exact step timing and must be placed again when the decoder's timing
+  changes; `rx_ready` falls about four `clk` cycles into a core reset.
 - The decoder RTL does not elaborate in Icarus Verilog (arrays of packed
   structures and loop-indexed selects), so the four-state reset simulation
   runs on the synthesized netlist.
