@@ -68,6 +68,8 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
 52  release sign-off, commit 6ef9311 signoff   +0.143   0        +0.050                  2,281,130  Release 1.0: sign-off of run 50's layout; SIGNOFF OPEN
 53  CI, clean clone, commit 6ef9311  ci-flow   -0.147   -1.740   -0.646                             12 steps passed in 2,176 s beside run 52
+54  six RTL defects mended         eco       -0.335   -0.590   +0.160 0        48,169  2,250,558  Mended RTL laid out from synthesis; see below
+55  CI, clean clone, commit 49c2809  ci-flow   -0.284   -6.727   -0.667                             12 steps passed in 1,032 s beside run 54
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -615,3 +617,24 @@ passed its 12 steps in 2,176 s, of which the flow took 2,047 s:
 
 CI's time alone was not measured, because every CI run of this closure
 shared the machine with a flow or sign-off run.
+
+Run 54 lays out the RTL of commit e7c0acb, which mends six defects of the
+release RTL, from synthesis in an empty build folder, from a clone of its
+own, at the 12 threads of the Makefile's settings. The record is
+``runs/layout_run54.rst``. Its placement reads -0.541 ns in func (run 48:
+-0.389 ns, and -0.550 ns in run 49's placement of the same commit), beyond
+the 5% mark of -0.48 ns. The flow was not stopped for it, since run 50
+closed from -0.389 and the worst paths again end at the working beam's
+clock-gate enables, which the routed ECO stages size. Global routing
+(599 s) left no overflow, Metal2 at 48.06%, setup at -0.908 ns and hold
+met. Detailed routing (2,799 s) left 48,169 violations after its first
+iteration and none after the fifth, then three antenna rounds (42, 3 and 1
+nets), each rerouted clean, with 10,293,195 um of wire.
+
+Run 55 is ``make test`` from a clean clone with an empty HOME at commit
+49c2809, at the lowest scheduling priority beside run 54's ECO stages. It
+passed its 12 steps in 1,032 s, the flow step 983 s of it, with the
+mutant check at 26 of 30 and 14 of 20. Its placement of the same RTL reads
+-0.284 ns against run 54's -0.541 ns (physical flow document, section 7).
+CI's time alone was again not measured.
+
