@@ -285,7 +285,7 @@ shift hold ECO      ``flow/eco.tcl``             ``5_5_eco_shift.odb`` at slow,
                                                  ``5_6_eco_shift_fast.odb`` at fast
 capture hold ECO    ``flow/eco.tcl``             ``5_7_eco_capture_fast.odb``
 sizing setup ECO    ``flow/eco_sizing.tcl``      ``5_8_eco_sizing.odb``
-gated tree roots    ``flow/eco_clock_gates.tcl`` ``5_9_clock_gates.odb``
+gates and enables   ``flow/eco_clock_gates.tcl`` ``5_9_clock_gates.odb``
 last sizing ECO     ``flow/eco_final.tcl``       ``5_10_eco_final.odb``
 filler cells        ``flow/fill.tcl``            ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``           ``6_final.gds``
@@ -310,7 +310,8 @@ Target                     Action
                            rules, hold), shift at the slow and at the fast corner (design
                            rules, hold), capture at the fast corner (design rules, hold), and
                            func at the slow corner again (design rules, setup by sizing only,
-                           hold), then gated tree roots moved beside their clock gates, and a
+                           hold), then gated tree roots moved beside their clock gates and the
+                           repeaters of clock-gate enables beside their weak drivers, and a
                            last sizing ECO at the slow corner on its own extraction, setup margin 0.25 ns
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
