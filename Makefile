@@ -168,9 +168,11 @@ eco: route
 	  STAGE=5_9_clock_gates CORNER=slow $(OPENROAD) flow/extract.tcl,$(BUILD)/5_9_clock_gates_slow.spef)
 	$(call run_stage,5_10_eco_final,$(BUILD)/5_10_extract.hash $(ECO_INPUTS) flow/eco_sizing.tcl flow/eco_final.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
 	  ECO_CORNER=slow ECO_MODE=func ECO_SETUP=1 ECO_FROM=5_9_clock_gates ECO_TO=5_10_eco_final $(OPENROAD) flow/eco_final.tcl,$(BUILD)/5_10_eco_final.odb)
+	$(call run_stage,5_11_clock_input,$(BUILD)/5_10_eco_final.hash flow/setup.tcl flow/corners.tcl flow/eco_clock_input.tcl $(FUNC_SDC),$(STAGE_SETTINGS),\
+	  $(OPENROAD) flow/eco_clock_input.tcl,$(BUILD)/5_11_clock_input.odb)
 
 fill: eco
-	$(call run_stage,6_1_fill,$(BUILD)/5_10_eco_final.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
+	$(call run_stage,6_1_fill,$(BUILD)/5_11_clock_input.hash flow/setup.tcl flow/fill.tcl,$(STAGE_SETTINGS),\
 	  $(OPENROAD) flow/fill.tcl,$(BUILD)/6_final.odb)
 
 gds: fill

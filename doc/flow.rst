@@ -287,6 +287,7 @@ capture hold ECO    ``flow/eco.tcl``             ``5_7_eco_capture_fast.odb``
 sizing setup ECO    ``flow/eco_sizing.tcl``      ``5_8_eco_sizing.odb``
 gates and enables   ``flow/eco_clock_gates.tcl`` ``5_9_clock_gates.odb``
 last sizing ECO     ``flow/eco_final.tcl``       ``5_10_eco_final.odb``
+clock input buffer  ``flow/eco_clock_input.tcl`` ``5_11_clock_input.odb``
 filler cells        ``flow/fill.tcl``            ``6_final.odb``, ``.def``, ``.v``
 GDS                 ``flow/stream.sh``           ``6_final.gds``
 hand-off views      ``flow/extract.tcl``,        ``handoff/``: GDS, LEF, netlists, SPEF and
@@ -312,7 +313,8 @@ Target                     Action
                            func at the slow corner again (design rules, setup by sizing only,
                            hold), then gated tree roots moved beside their clock gates and the
                            repeaters of clock-gate enables beside their weak drivers, and a
-                           last sizing ECO at the slow corner on its own extraction, setup margin 0.25 ns
+                           last sizing ECO at the slow corner on its own extraction, setup margin
+                           0.25 ns, then a buffer at the ``clk`` pad's core pin ahead of both trees
 ``fill``                   filler cells, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
 ``gds``                    ``6_final.gds`` with seal ring and fill
 ``handoff``                the hand-off views in ``build/flow/ctcdec/handoff/``: ``ctcdec.gds``, the

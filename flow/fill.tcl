@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 read_timing_views
-read_db $build_dir/5_10_eco_final.odb
+read_db $build_dir/5_11_clock_input.odb
 
 # Filler cells
 # Plain fillers only, because the decap cells break Metal1 spacing (M1.b).

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. layout_run54.rst : the mended RTL laid out from synthesis
+.. ===========================================================================
+
+==================================================
+Mended RTL laid out from synthesis (run 54)
+==================================================
+
+1. Starting point
+=================
+
+Commit e7c0acb mends six defects of the release RTL in ``cfg_ring``,
+``frame_sched``, ``beam_writeback``, ``epoch_prep``, ``rx_receiver`` and
+the BIST mode control, and adds one handshake signal (``tbl_taken``) from
+the table port. The build folder of run 50 was not available, so run 54 is
+a whole flow from synthesis in an empty build folder, from a clone of its
+own, with every stage at the 12 threads of the Makefile's settings. No
+flow setting changed before stage 5_9.
+
+2. Placement to detailed routing
+================================
+
+Synthesis took 90 s and gave 215,296 cells in all. The stages ran as
+follows:
+
+.. code-block:: text
+
+   TIMING mode=func wns=-0.541 tns=-56.511 whs=-0.665            placed (run 48: -0.389)
+   TIMING cts_slow_repaired setup WNS -0.701 TNS -1.174 hold WNS -0.257
+   TIMING cts_fast_repaired setup WNS 1.565 TNS 0.000 hold WNS 0.049
+   Metal2          497352        239014           48.06%             0 /  0 /  0
+   TIMING grt_repaired setup WNS -0.910 TNS -15.916 hold WNS 0.130 TNS 0.000
+   TIMING grt_antenna setup WNS -0.908 TNS -16.975 hold WNS 0.130 TNS 0.000
+   5_2 route   48,169 violations after the first iteration, none after the fifth,
+               antenna rounds of 42, 3 and 1 nets, 10,293,195 um of wire, 2,799 s
+
+The placed figure lies beyond the 5% mark of -0.48 ns. CI's placement of
+the same RTL (run 55) reads -0.284 ns, so the difference is the placer's
+spread at 12 threads (physical flow document, section 7). The worst paths
+after the tree and after global routing end at the enables of the working
+beam's clock gates, as in run 50. Global routing left no overflow, hold
+was met in every mode, and detailed routing was started.
+
+3. ECO stages
+=============
+
+Each ECO stage opened on a fresh extraction of its input at its own
+corner:
+
+.. code-block:: text
+
+   5_3 setup, slow, func       TIMING func_slow setup WNS -1.558 TNS -168.122 hold WNS 0.070
+                               239 nets rerouted, 905 s
+   5_4 hold, fast, func        TIMING func_fast setup WNS 3.595 hold WNS -0.041 TNS -0.087
+                               tx_data[0] output hold +0.208 ns, 104 nets rerouted, 852 s
+   5_5 hold, slow, shift       TIMING shift_slow setup WNS 2.550 hold WNS -0.394 TNS -11.258
+                               122 nets rerouted, 464 s
+   5_6 hold, fast, shift       TIMING shift_fast setup WNS 5.786 hold WNS -0.321 TNS -9.403
+                               204 nets rerouted, 845 s
+   5_7 hold, fast, capture     TIMING capture_fast setup WNS 3.864 hold WNS 0.044
+                               nothing changed, 74 s
+   5_8 sizing, slow, func      TIMING func_slow setup WNS -0.760 TNS -0.823 hold WNS 0.123
+                               99 cells sized up, 190 nets rerouted, -0.190 ns estimated, 873 s
+
+The first extraction's worst paths ran through weak cells on long routed
+nets (an ``sg13g2_or4_1`` at 2.43 ns, an ``sg13g2_nor2_1`` at 2.17 ns),
+which stage 5_3 sized. Stage 5_8 opened on two endpoints, both clock-gate
+enables of the working beam:
+
+.. code-block:: text
+
+   0.15    9.92 ^ place63484/X (sg13g2_buf_1)
+   1.81   11.73 v _390083_/Y (sg13g2_nand3_1)
+   0.67   12.40 v wire87355/X (sg13g2_buf_8)
+   0.02   12.43 v u_core.u_decoder.u_beam.g_bank[2].g_slot[15].u_word0_gate.u_cell/GATE (sg13g2_slgcp_1)
+          -0.76   slack (VIOLATED)
+
+The ``sg13g2_nand3_1`` drives 275 um of wire into a repeater that stands
+381 um from the gate. The kit has no stronger three-input NAND, so the
+sizing stages cannot mend it, and the resizer's buffering move had failed
+on this net in stage 5_3 (RSZ-0075). Stage 5_9 therefore now also moves
+each lone repeater of a clock-gate enable beside its weak driver, and puts
+a new ``sg13g2_buf_8`` beside each weak driver that drives an enable over
+more than 300 um itself (commit e97cbdb). On the database of stage 5_7
+that step found 38 repeaters and 14 such drivers, and legalizing the 52
+cells moved none more than 13.4 um.
+
+Stage 5_9 moved the 38 repeaters and inserted the 14 buffers on its own
+input, rerouted their 104 nets (1,092 violations after the first
+iteration, none after the fourth, one antenna round of 5 nets) in 835 s.
+The extraction of its result opened stage 5_10 with setup met:
+
+.. code-block:: text
+
+   5_9 gates and enables       38 repeaters moved, 14 buffers inserted, 104 nets rerouted
+   5_10 sizing to 0.25 ns      TIMING func_slow setup WNS 0.055 TNS 0.000 hold WNS 0.189
+
