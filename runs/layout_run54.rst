@@ -95,3 +95,35 @@ The extraction of its result opened stage 5_10 with setup met:
    5_9 gates and enables       38 repeaters moved, 14 buffers inserted, 104 nets rerouted
    5_10 sizing to 0.25 ns      TIMING func_slow setup WNS 0.055 TNS 0.000 hold WNS 0.189
 
+
+Stage 5_10 sized 19 cells and swapped 11 pin pairs to reach +0.250 ns in
+its own view, and rerouted 38 nets. Fill took 11 s and GDS 86 s.
+
+4. First sign-off and the clock input
+=====================================
+
+Run 56 was the sign-off of that database (``signoff run --record``, with
+the project's own checks beside it). It was stopped after its timing and
+electrical checks had reported, once the electrical failure below was
+known, so its DRC, LVS, power, IR, crossings and clocks checks did not
+finish and its own checks ran only as far as the pinout:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 742 s
+   FAIL  electrical   29 of 37 items passed, 810 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_clk/p2c 528.1 fF (at most 511.9)
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_clk/p2c 1.467 ns (at most 1.2)
+   PASS  slack        78 of 78 items passed, 853 s
+
+Setup was met by +0.159 ns at the slow corner in func, capture and bist,
+and hold by +0.029 ns (shift, fast corner). The failure is the same pin in
+every mode. The tree builder places the roots of the register tree and of
+the macro tree at their sinks' centre (x = 1,492 to 1,504 um, y = 1,508 to
+1,561 um), about 1.1 mm below the north ``clk`` pad at y = 2,692 um, and
+the pad's core pin drives that wire. Run 50's roots had left the pad just
+inside its limit. Stage 5_11 (commit 7af3a3d) inserts an
+``sg13g2_buf_16`` at the pad's core pin, which takes both roots, and
+reroutes the two nets. Being ahead of both trees, it delays every ``clk``
+sink alike. It was placed at (1,436, 2,446) um, inside the core's north
+edge.
