@@ -143,6 +143,13 @@ RTL changes since the freeze:
   preparation's bank select, for run 46's placed timing (-1.740 ns; run
   48 places at -0.389 ns). Every bench run passes with its records
   unchanged.
+- Commit e7c0acb: the six defects listed at the top of this file, each
+  mended at its cause. Reason: each was shown at the pins with every clock
+  at its rated rate, and each now has a bench test that fails on the RTL
+  of release 1.0 (verification document, sections 6 and 8). The table
+  port answers a request in the cycle after it with `tbl_taken` or
+  `tbl_reject`, so a clear is answered once started. The scenario
+  expectations follow the model's end-of-utterance rule.
 
 ## Release 1.0
 
