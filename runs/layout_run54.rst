@@ -127,3 +127,73 @@ inside its limit. Stage 5_11 (commit 7af3a3d) inserts an
 reroutes the two nets. Being ahead of both trees, it delays every ``clk``
 sink alike. It was placed at (1,436, 2,446) um, inside the core's north
 edge.
+
+Stage 5_11 rerouted its two nets clean (5 violations after the first
+iteration, none after the second, no antenna). Fill and GDS followed.
+
+5. Sign-off
+===========
+
+Run 57 is the sign-off of the final database, from the run's clone at
+commit 7af3a3d: ``signoff run signoff/ctcdec.toml --record`` (2,575 s),
+with the project's own checks run beside it, as ``make own-checks`` runs
+them, and the current-density check after it on its IR output. It wrote
+its row of ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 793 s
+   PASS  electrical   37 of 37 items passed, 886 s
+   PASS  slack        78 of 78 items passed, 937 s
+   PASS  clocks       53 of 53 items passed, 1165 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   OPEN  routing      5 of 6 items passed, 1283 s
+   PASS  drc          3 of 3 items passed, 2019 s
+   PASS  lvs          28 of 28 items passed, 2564 s
+   OPEN  goals        4 of 6 items passed, 0 s
+   SIGNOFF OPEN ctcdec (not signed off): 26 passed; open: routing, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The open items are the pending rows: the routing ``tool:`` row (the 34
+bond-pad port shapes on TopMetal2) and the two frame-cost goals. The
+worst paths of each mode are in ``runs/paths_run54.txt``. The table
+compares the figures with run 50's on the release RTL.
+
+====================================== ================== ==================
+Figure                                 Run 50             Run 57
+====================================== ================== ==================
+setup, slow corner                     +0.143 ns          +0.228 ns
+hold                                   +0.050 ns          +0.039 ns
+clock pin slew, typical corner         128.76 ps          142.48 ps
+logic cells, buffers and ties aside    108,761            108,240
+cell area                              2,281,130 um2      2,256,200 um2
+wire length                            10,215,000 um      10,282,000 um
+power, BIST of all ten macros          117.87 mW          117.9 mW
+power, decoding                        103.75 mW          103.67 mW
+IR drop, VDD and VSS (BIST)            1.01%, 0.97%       1.01%, 0.98%
+current density, worst                 55.8%              69.4%
+hold buffers                           1.46%              1.51%
+scan flops, chains                     14,340 in 8        14,351 in 8
+====================================== ================== ==================
+
+The project's own checks all passed:
+
+.. code-block:: text
+
+   PASS  pinout                 64 pads match the allocation
+   PASS  power-decoding         103.67 mW, IR drop 0.934% and 0.955%
+   PASS  scan-shift             chains of 1,793 and 1,794 flops, 14,351 scan flops
+   PASS  netlist-bist           done by cycle 21,453 on the TAP, diagnosis 6:0x26b:13
+   PASS  check-bsdl             29 cells, 60 patterns, 5,399 TCK cycles
+   PASS  check-final-chains     1,793 to 1,794 flops, 0.06%, 10 lockups
+   PASS  check-hold-buffers     1.51% (limit 8%)
+   PASS  check-final-ports      328.9 um worst (north), 43.1 um east
+   PASS  check-top-layer        no wire above Metal5 in 2,513,053 segments of 151,513 nets
+   PASS  check-scan-enable      SCE as each mode requires on all 14,351 scan flops
+   PASS  four-state-final       no unknown control output after reset
+   PASS  check-current-density  69.4% worst, VDD Metal1 rail at (413.0, 1069.7) um
+
+The current density's worst rail stands at 69.4% of the DC limit at 1.25
+times the BIST load, under the 70% mark but with little margin (run 50:
+55.8%). It was not traced further. The hand-off views were not built from
+this database (``make handoff`` was not run), and no clean clone repeated
+this sign-off.

@@ -68,8 +68,10 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
 52  release sign-off, commit 6ef9311 signoff   +0.143   0        +0.050                  2,281,130  Release 1.0: sign-off of run 50's layout; SIGNOFF OPEN
 53  CI, clean clone, commit 6ef9311  ci-flow   -0.147   -1.740   -0.646                             12 steps passed in 2,176 s beside run 52
-54  six RTL defects mended         eco       -0.335   -0.590   +0.160 0        48,169  2,250,558  Mended RTL laid out from synthesis; see below
+54  six RTL defects mended         signoff   +0.228   0        +0.039 0        48,169  2,256,200  Mended RTL laid out from synthesis, with the enable and clock input repairs
 55  CI, clean clone, commit 49c2809  ci-flow   -0.284   -6.727   -0.667                             12 steps passed in 1,032 s beside run 54
+56  run 54 sign-off at stage 5_10   signoff   +0.159   0        +0.029                             stopped; electrical failed at the clk pad's p2c pin
+57  run 54 sign-off, commit 7af3a3d  signoff   +0.228   0        +0.039                  2,256,200  SIGNOFF OPEN; only routing (tool:) and the goals open
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -637,4 +639,14 @@ passed its 12 steps in 1,032 s, the flow step 983 s of it, with the
 mutant check at 26 of 30 and 14 of 20. Its placement of the same RTL reads
 -0.284 ns against run 54's -0.541 ns (physical flow document, section 7).
 CI's time alone was again not measured.
+
+Run 54's ECO stages are in its record. Stage 5_8 opened at -0.760 ns on
+clock-gate enables that an ``sg13g2_nand3_1`` drove over long wires, and
+stage 5_9 now moves the enables' lone repeaters beside such weak drivers
+(38 moved, 14 buffers added), after which stage 5_10 opened at +0.055 ns.
+Run 56, its first sign-off, was stopped once it showed the ``clk`` pad's
+core pin over its capacitance and slew limits (528.1 fF against 511.9).
+Stage 5_11 now buffers that pin, and run 57, the sign-off of the result,
+gave SIGNOFF OPEN with 26 checks passed and only the pending rows open,
+and all 12 of the project's own checks passed.
 
