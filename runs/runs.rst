@@ -62,15 +62,15 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 45  CI, clean clone, commit 6988f9e  ci-flow                                                        10 of 12 steps; utilization 56.9%, mutants 25 of 30
 46  one copy lane, review fixes      placement -1.740   -172.8   -0.674                  1,616,458  stopped in its clock-tree repair; see below
 47  mutants on commit 8bea673        mutants                                                        25 of 30, 16 of 20
-48  pipelined release and bank select grt       -0.498   -11.55   -1.196 0                1,635,007  closure run, commit 435830a; see below
+48  pipelined release, bank select   grt       -0.498   -11.55   -1.196 0                1,635,007  closure run, commit 435830a; see below
 49  CI, clean clone, commit 4f3b1f7  ci-flow   -0.550   -68.612  -0.631                             12 steps passed in 1,336 s; mutants 26 of 30
-50  tree buffers off the macros     signoff   +0.143   0        +0.050 0        48,318  2,281,130  Whole flow to sign-off with the tree buffers off the macros
+50  tree buffers off the macros      signoff   +0.143   0        +0.050 0        48,318  2,281,130  Whole flow to sign-off with the tree buffers off the macros
 51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
 52  release sign-off, commit 6ef9311 signoff   +0.143   0        +0.050                  2,281,130  Release 1.0: sign-off of run 50's layout; SIGNOFF OPEN
 53  CI, clean clone, commit 6ef9311  ci-flow   -0.147   -1.740   -0.646                             12 steps passed in 2,176 s beside run 52
 54  six RTL defects mended         signoff   +0.228   0        +0.039 0        48,169  2,256,200  Mended RTL laid out from synthesis, with the enable and clock input repairs
 55  CI, clean clone, commit 49c2809  ci-flow   -0.284   -6.727   -0.667                             12 steps passed in 1,032 s beside run 54
-56  run 54 sign-off at stage 5_10   signoff   +0.159   0        +0.029                             stopped; electrical failed at the clk pad's p2c pin
+56  run 54 sign-off at stage 5_10    signoff   +0.159   0        +0.029                             stopped; electrical failed at the clk pad's p2c pin
 57  run 54 sign-off, commit 7af3a3d  signoff   +0.228   0        +0.039                  2,256,200  SIGNOFF OPEN; only routing (tool:) and the goals open
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
