@@ -68,7 +68,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 51  CI, clean clone, commit 28aefd6  ci-flow                                                        12 steps passed in 2,525 s beside run 50
 52  release sign-off, commit 6ef9311 signoff   +0.143   0        +0.050                  2,281,130  Release 1.0: sign-off of run 50's layout; SIGNOFF OPEN
 53  CI, clean clone, commit 6ef9311  ci-flow   -0.147   -1.740   -0.646                             12 steps passed in 2,176 s beside run 52
-54  six RTL defects mended          signoff   +0.228   0        +0.039 0        48,169  2,256,200  Mended RTL laid out from synthesis, with the enable and clock input repairs
+54  six RTL defects mended           signoff   +0.228   0        +0.039 0        48,169  2,256,200  Mended RTL laid out from synthesis, with the enable and clock input repairs
 55  CI, clean clone, commit 49c2809  ci-flow   -0.284   -6.727   -0.667                             12 steps passed in 1,032 s beside run 54
 56  run 54 sign-off at stage 5_10    signoff   +0.159   0        +0.029                             stopped; electrical failed at the clk pad's p2c pin
 57  run 54 sign-off, commit 7af3a3d  signoff   +0.228   0        +0.039                  2,256,200  SIGNOFF OPEN; only routing (tool:) and the goals open
