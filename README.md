@@ -9,10 +9,13 @@ sends the words that all live prefixes share out of the east pads. Ten SRAM
 macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 64-pad ring.
 
-The design is not signed off: SIGNOFF PASS is not reached. Release 1.0 is
-commit 6ef9311, the layout of run 50, whose one `make signoff` from a clean
-checkout (run 52, `runs/release_1_0.rst`) gave **SIGNOFF OPEN** with 26
-checks passed.
+The design is not signed off: SIGNOFF PASS is not reached. The current
+layout is run 54, a whole flow from synthesis of the RTL of commit e7c0acb,
+with the flow of commit 7af3a3d. Its sign-off (run 57, `runs/layout_run54.rst`)
+gave **SIGNOFF OPEN**: 26 checks passed, setup is met by +0.228 ns and hold
+by +0.039 ns in every mode and corner, DRC and LVS are clean, and all 12 of
+the project's own checks pass. Release 1.0 (commit 6ef9311, run 50's
+layout) carries the RTL before the mends below.
 
 Six defects of the release RTL were later shown at the pins, and are
 mended at their causes in commit e7c0acb:
@@ -31,20 +34,15 @@ mended at their causes in commit e7c0acb:
   BIST mode set.
 
 Each has a bench test that fails on the release RTL and passes on the
-mended one (verification document, sections 6 and 8). The mended RTL is
-laid out again from synthesis in run 54 (`runs/runs.rst`), which is not
-yet signed off. Until it is, the layout figures below are run 50's, on
-the release RTL, and the bench, coverage and mutant figures are those of
-the current RTL.
+mended one (verification document, sections 6 and 8).
 
-What stays open besides run 54's sign-off is the routing `tool:` row and
-two goals:
+What stays open is the routing `tool:` row and two goals:
 
 - the longest single frame is 142 cycles against 128;
 - the worst idle latency is 57.7 cycles over the mean frame cost against
   48 (173.0 cycles on a forced release of two words).
 
-<img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 50's final database (the same floorplan as run 39's): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
+<img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 54's final database (the same floorplan as runs 39 and 50): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
 ## Targets and results
 
@@ -52,13 +50,11 @@ The table gives each target of the specification against the latest measured
 figure and the run that gave it. Bench, coverage and mutant figures come
 from the sign-off tool's function checks, and layout figures from the flow
 and the project's checks, in the runs of the run table in `runs/runs.rst`.
-Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 50 the
-latest signed-off one, the closure run from synthesis at commit 435830a
-with its last stages and sign-off at commit c5be56d on the release RTL,
-whose sign-off is recorded in `runs/signoff.csv` (`runs/layout_run50.rst`).
-The project's own checks on that database ran in run 52, the release
-sign-off. The layout rows therefore describe the release RTL. Run 54 lays
-out the mended RTL and has no sign-off yet.
+Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 54 the
+latest, from synthesis of the mended RTL, whose sign-off (run 57, with the
+project's own checks beside it) is recorded in `runs/signoff.csv`
+(`runs/layout_run54.rst`). Figures in parentheses are run 50's, on the
+release RTL.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -69,26 +65,26 @@ out the mended RTL and has no sign-off yet.
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 67,804 candidates of its seven runs | `tests/unit/latency`, commit 435830a |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
-| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at macro 6, 0x26B, bit 13 read back through the TAP | `make netlist-bist`, run 52 |
-| Scan shift through every chain of the netlist      | all 8 chains   | 1,792 and 1,793 flops (14,340), all pass, test mode through the TAP | `make scan-shift`, run 52 |
-| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.389 ns in func, capture and bist, +3.696 ns in shift, on estimates with the slow-corner wire capacitance scaled by 1.37 (-0.568 ns in run 34 on the frozen RTL) | placed timing of run 48, commit 435830a |
-| Setup, every mode, routed, slow corner             | met            | met, +0.143 ns worst in func, capture and bist (run 39: +0.107 ns) | sign-off slack, run 50 |
-| Hold, every mode, routed                           | met            | met, +0.050 ns worst at a register; output hold at tx_data[0] +0.097 ns at the fast corner (run 39: -0.031 ns) | sign-off slack, run 50 |
-| Clock pin slew, typical corner                     | 150 ps         | 128.76 ps worst, 0 of 14,804 pins over (run 39: 152.53 ps); port skew within its limits | sign-off clocks, run 50 |
-| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 50 |
-| Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,761 (94,802 in run 39, frozen RTL) | sign-off size on run 48's synthesis |
-| Power, heavier load (BIST of all ten macros)       | none           | 117.87 mW; decoding 103.75 mW | sign-off power, run 52; `make power-decoding`, run 52 |
-| Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.97% VSS (BIST); 0.93% and 0.95% (decoding) | sign-off ir and `make power-decoding`, run 52 |
-| Current density                                    | under 70% of DC limit | 55.8% worst (VDD Metal1 rail, BIST at 1.25 times; run 39: 58.1%) | `make check-current-density` on the sign-off's IR output, run 52 |
-| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 50          |
-| Hold buffers                                       | under 8% of cell area | 1.46% (2,020 cells)     | `make check-hold-buffers`, run 52 |
-| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 43.1 um east | `make check-final-ports`, run 52 |
-| Detailed routing                                   | no violation   | none after 5 iterations (48,318 after the first), none after three antenna rounds, and none after each ECO reroute (run 39: 7 iterations) | `make route` and `make eco`, run 50 |
-| Signal wires at or below Metal5                    | Metal5         | none above (2,519,775 segments of 152,421 nets) | `make check-top-layer`, run 52 |
-| Global routing overflow                            | none           | none (Metal2 48.01% of capacity; run 39: 44.28%) | `make grt`, run 50 |
-| DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items; run 33's `make density`: Metal2 43.02% global) | sign-off drc, run 50 |
-| Longest scan chain over shortest                   | within 2%      | 1,793 over 1,792 flops (0.06%), 14,340 flops in 8 chains, 10 lockup latches | `make check-final-chains`, run 52 |
-| Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass (run 50: 23 of 24, the tap run of the final netlist failing a bench check during a scan shift, since changed) | sign-off gatesim, run 52 (release, commit 6ef9311) |
+| BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at macro 6, 0x26B, bit 13 read back through the TAP | `make netlist-bist`, run 57 |
+| Scan shift through every chain of the netlist      | all 8 chains   | 1,793 and 1,794 flops (14,351), all pass, test mode through the TAP | `make scan-shift`, run 57 |
+| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.541 ns in func on estimates with the slow-corner wire capacitance scaled by 1.37, missed (CI run 55's placement of the same RTL: -0.284 ns; run 48: -0.389 ns) | placed timing of run 54 |
+| Setup, every mode, routed, slow corner             | met            | met, +0.228 ns worst in func, capture and bist (run 50: +0.143 ns) | sign-off slack, run 57 |
+| Hold, every mode, routed                           | met            | met, +0.039 ns worst (run 50: +0.050 ns) | sign-off slack, run 57 |
+| Clock pin slew, typical corner                     | 150 ps         | 142.48 ps worst, 0 of 14,815 pins over (run 50: 128.76 ps); port skew within its limits | sign-off clocks, run 57 |
+| Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 57 |
+| Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,240 (run 50: 108,761) | sign-off size, run 57 |
+| Power, heavier load (BIST of all ten macros)       | none           | 117.9 mW; decoding 103.67 mW | sign-off power, run 57; `make power-decoding`, run 57 |
+| Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.98% VSS (BIST); 0.93% and 0.96% (decoding) | sign-off ir and `make power-decoding`, run 57 |
+| Current density                                    | under 70% of DC limit | 69.4% worst (VDD Metal1 rail, BIST at 1.25 times; run 50: 55.8%) | `make check-current-density` on the sign-off's IR output, run 57 |
+| LVS                                                | clean          | 28 of 28 items pass            | sign-off lvs, run 57          |
+| Hold buffers                                       | under 8% of cell area | 1.51% of cell area     | `make check-hold-buffers`, run 57 |
+| Port registers beside their pads                   | 400 um         | 328.9 um worst (north), 43.1 um east | `make check-final-ports`, run 57 |
+| Detailed routing                                   | no violation   | none after 5 iterations (48,169 after the first), none after three antenna rounds, and none after each ECO reroute | `make route` and `make eco`, run 54 |
+| Signal wires at or below Metal5                    | Metal5         | none above (2,513,053 segments of 151,513 nets) | `make check-top-layer`, run 57 |
+| Global routing overflow                            | none           | none (Metal2 48.06% of capacity) | `make grt`, run 54 |
+| DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items)            | sign-off drc, run 57 |
+| Longest scan chain over shortest                   | within 2%      | 1,794 over 1,793 flops (0.06%), 14,351 flops in 8 chains, 10 lockup latches | `make check-final-chains`, run 57 |
+| Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass | sign-off gatesim, run 57 |
 | RTL line and branch coverage                       | 90%            | 98.5% lines, 96.9% branches    | sign-off coverage, commit f85aeda |
 | Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, commit f85aeda |
 
@@ -151,44 +147,38 @@ RTL changes since the freeze:
   `tbl_reject`, so a clear is answered once started. The scenario
   expectations follow the model's end-of-utterance rule.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of run 50 with the hand-off views that
-`make handoff` builds from it.
+Release 1.0 is commit 6ef9311, the layout of run 50 on the RTL before the
+mends of commit e7c0acb. Its sign-off (run 52, `runs/release_1_0.rst`)
+gave SIGNOFF OPEN with the same three open rows as below.
 
-- **Sign-off.** The release commit is 6ef9311. Run 52 is one
-  `make signoff` from a clean checkout of it, with the build folder holding
-  run 50's stages, so no layout stage ran again. That command ran the
-  sign-off tool and the project's own checks, among them the scan shift
-  and the BIST of all ten macros on the final netlist. The tool printed
-  SIGNOFF OPEN (26 checks passed; routing and goals open on their pending
-  rows), and all 12 own checks passed. The tool's lines and the own
-  checks' results are in `runs/release_1_0.rst`. The commits after 6ef9311 change only records
-  and documents.
-- **Release bars.** `signoff/pending` is not empty, so the release run
-  does not use the release bars (`--release`). The rows that keep it from
-  them:
+The layout of the mended RTL, run 54, is signed off as SIGNOFF OPEN by
+run 57 at commit 7af3a3d (`runs/layout_run54.rst`). It is not yet a
+release:
+
+- **Sign-off.** Run 57 ran the sign-off tool with `--record` from the
+  run's own clone at commit 7af3a3d, with the project's own checks beside
+  it as `make own-checks` runs them. Its own checks all passed. No clean
+  clone has repeated it as one `make signoff`.
+- **Release bars.** `signoff/pending` is not empty, so no run uses the
+  release bars (`--release`). The rows that keep it from them:
   - routing, a `tool:` row: the bond-pad port shapes are counted as wires
     above Metal5;
   - the goal of at most 128 cycles for the longest single frame, missed
     at 142 cycles;
   - the goal of at most 48 cycles of idle result latency over the frame
-    cost, listed then as missed at 48.6 cycles; the latency run that
-    measures forced releases of two and three words reads 57.7 on the
-    mended RTL.
-- **Not signed off.** Those three items. The release is otherwise judged
+    cost, missed at 57.7 cycles.
+- **Not signed off.** Those three items. The layout is otherwise judged
   against every limit of the specification.
-- **Building the views.** Run `make handoff` from a checkout, with the
-  kit in `$PDK_ROOT` and the flow in `$FLOW_HOME`. It runs every stage
-  whose inputs changed, or the whole flow in an empty build folder
-  (about nine hours at 12 threads). It then writes the views into
-  `build/flow/ctcdec/handoff/`:
-  - the GDS with seal ring and fill;
-  - the abstract LEF;
-  - the netlists with and without supply pins;
-  - SPEF and Liberty at the slow and fast corners;
-  - the SDC of each mode;
-  - the chain lists.
+- **Views.** `make handoff` was not run on run 54's database. Run it from
+  a checkout, with the kit in `$PDK_ROOT` and the flow in `$FLOW_HOME`. It
+  runs every stage whose inputs changed, or the whole flow in an empty
+  build folder (about three and a half hours at 12 threads on the machine
+  of run 54), and writes into `build/flow/ctcdec/handoff/` the GDS with
+  seal ring and fill, the abstract LEF, the netlists with and without
+  supply pins, SPEF and Liberty at the slow and fast corners, the SDC of
+  each mode and the chain lists.
 
 ## Hand-off
 
@@ -280,17 +270,12 @@ document (`doc/flow.rst`) lists every stage and target.
 `signoff/pending` lists every sign-off item that is not met, with its figure.
 The main open items are these:
 
-- Run 50's own sign-off failed on three stale pending rows (now removed)
-  and on the bench's tx_clk period check in the gate-level tap run, during
-  a scan shift in test mode. The bench now suspends that check there
-  (`runs/layout_run50.rst`, section 4). The check change has run against
-  the final netlist from four seeds, outside the sign-off tool. The
-  release sign-off repeats it.
-- The worst setup path (+0.143 ns) ends at a working-beam clock-gate
-  enable that an `sg13g2_o21ai_1` drives over 552 um, and some word0
-  gate enables are routed 1.5 to 3.9 times their pins' distance. A
-  repeater step for these was tried as far as legalization; it is not
-  in the flow.
+- Run 54 placed at -0.541 ns, beyond the 5% mark of -0.48 ns, while CI's
+  placement of the same RTL read -0.284 ns. Its routed sign-off meets
+  setup by +0.228 ns.
+- The current density of run 57 reaches 69.4% of the DC limit on a VDD
+  Metal1 rail at 1.25 times the BIST load, just under the 70% mark (run
+  50: 55.8%). The cause was not traced.
 - The longest single frame is 142 cycles against 128, and the worst idle
   latency 57.7 cycles over the mean frame cost against 48 (design review,
   findings F1, F2 and F7). The latency's worst frame is a forced release
@@ -299,13 +284,13 @@ The main open items are these:
   start earlier than 128 cycles after its predecessor, 131 with a
   language-model lookup, in this architecture.
 - tdo meets every electrical item on the 5 pF that the revised limits give
-  it (run 50). The early tck branch of the tdo registers is kept: run 39's
+  it (run 57). The early tck branch of the tdo registers is kept: run 39's
   database showed about 0.1 ns of margin through the tck tree, and on 5 pF
   the branch was not judged again.
 - The sign-off routing check counts the bond pads' TopMetal2 port shapes
-  as wires above Metal5. This is a `tool:` row: 34 nets in run 50, as in
+  as wires above Metal5. This is a `tool:` row: 34 nets in run 57, as in
   runs 33, 35 and 39 with signoff 1.6d. `make check-top-layer` stands in
-  and finds no signal wire above Metal5 in run 50's 2,519,775 segments.
+  and finds no signal wire above Metal5 in run 57's 2,513,053 segments.
 - Placements at the pinned 12 threads do not always match: run 42's
   equals run 39's, while a placement run beside run 42 and run 49's
   placement of run 48's commit differ (physical flow document, section 7).
