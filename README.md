@@ -228,10 +228,10 @@ on the placed database, the floorplan check, the chain trace and the
 port-register check and the pinout check on the placed database, and the
 four-state reset simulation and the BSDL check of the synthesized netlist
 in Icarus Verilog. The flow starts first and the other steps run beside
-it. Run 49, a clean clone with an empty HOME at commit 4f3b1f7, passed its
-12 steps in 1,336 s (22 minutes), with the closure run's clock-tree stages
-on the same machine; the flow step took 1,231 s of it. CI's time alone was
-not measured.
+it. Run 55, a clean clone with an empty HOME at commit 49c2809, passed its
+12 steps in 1,032 s (17 minutes), at the lowest priority beside run 54's
+ECO stages; the flow step took 983 s of it. CI's time alone was not
+measured.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
