@@ -283,7 +283,8 @@ of the first failing read, found by a six-level binary tree.
 
 The frame buffer's rows are its addresses with ADDR[1:0] dropped, so the
 lower half (addresses 0 to 127) and the upper half (128 to 255) share no row.
-Each engine runs the program three times, in the phases given below.
+Each engine runs the program, both passes, in each of its three sweeps,
+in the phases given below.
 
 ======= ================= ================= ==========================================
 Phase   Port B (clk)      Port A (rx_clk)   Start condition

@@ -18,8 +18,8 @@ frames into words are in the specification, section 6.
 All signal pins are listed below. Inputs use ``sg13g2_IOPadIn``. The ``tx_*``
 and ``rx_ready`` outputs use ``sg13g2_IOPadOut30mA``, ``ring_dout`` uses
 ``sg13g2_IOPadOut4mA`` and ``tdo`` uses ``sg13g2_IOPadTriOut30mA``. The
-30 mA pad on ``tdo`` is needed to drive the 10 pF board load within the
-half TCK period that follows the falling edge which launches it.
+30 mA pad on ``tdo`` drives its 5 pF board load within the half TCK period
+that follows the falling edge which launches it.
 
 ===== ================ === ======== ==================================================
 Side  Pin              Dir Clock    Function
@@ -132,8 +132,10 @@ it, and the decoder discards it and any beam that it had loaded for it. Such
 a slot is counted in ``ABORTED`` (register 0x15) as well as in ``RX_DROPS``.
 
 A frame for a closed channel whose header lacks ``sou`` is dropped and
-counted in ``CLOSED_DROPS`` (register 0x12). Every channel is closed after a
-reset of the ``clk`` domain, after BIST and after its end-of-utterance frame.
+counted in ``CLOSED_DROPS`` (register 0x12). An aborted slot of such a
+channel is counted in ``ABORTED`` and ``RX_DROPS`` only, and never in
+``CLOSED_DROPS``. Every channel is closed after a reset of the ``clk``
+domain, after BIST and after its end-of-utterance frame.
 
 3. Result output
 ================
@@ -226,7 +228,7 @@ op   Name            Action
 5    WRITE_BIGRAM    bigram way ``addr[10]``, row ``addr[9:0]`` takes ``data``
 6    READ_BIGRAM     reply data is bigram way ``addr[10]``, row ``addr[9:0]``
 7    WRITE_UNIGRAM   unigram row ``addr[9:0]`` takes ``data[15:0]``
-8    READ_UNIGRAM    reply data is unigram row ``addr[9:0]`` in bits [15:0]
+8    READ_UNIGRAM    reply data is unigram row ``addr[9:0]`` in bits [15:0], bits [31:16] zero
 9    CORE_RESET      resets the decoder in the ``clk`` domain (section 5.2)
 10   CLEAR_TABLES    writes zero to every row of the trie banks, bigram ways and unigram table
 ==== =============== ================================================================
@@ -236,7 +238,7 @@ The reply status is one of the following.
 ====== ==========================================================================
 Status Meaning
 ====== ==========================================================================
-0      no command was loaded before (first reply after ``rst_n``)
+0      no command was loaded before: the first reply after ``rst_n`` is all zero
 1      done, or for ``CLEAR_TABLES`` started (``STATUS.idle`` is low until the clear ends)
 2      rejected: a table access or clear while ``CONTROL.hold`` is low, while the
        decoder is busy or in reset, while BIST runs, or while a clear is running
@@ -250,12 +252,13 @@ Registers are reset by ``rst_n`` only. Counters are 16 bits and stop at
 65535. ``RX_DROPS`` and ``RESET_DROPS`` are cleared by ``rst_n`` alone, the
 other counters also by ``CORE_RESET``. A write to a read-only or unlisted
 address has no effect, and a read of an unlisted address returns zero. Both
-are answered with status 1. The registers are listed below.
+are answered with status 1. Bits outside a register's fields read as zero.
+The registers are listed below.
 
 ====== ================= ==== ========= =====================================================
 Addr   Name              R/W  Reset     Fields
 ====== ================= ==== ========= =====================================================
-0x00   CONTROL           R/W  0x0       [0] hold: no new frame is started while set
+0x00   CONTROL           R/W  0x0       [0] hold: no buffered slot is taken while set
 0x01   STATUS            R    --        [0] idle, [1] bist_active, [2] bist_done, [3] bist_fail
 0x02   LM_SCALE          R/W  0x08      [4:0] language-model weight, in eighths
 0x03   WORD_PENALTY      R/W  0x00      [7:0] cost added to every completed word
@@ -342,8 +345,10 @@ passes every buffered slot in the same way for as long as BIST mode is set.
 A frame whose bytes are still arriving when the core reset begins is not
 passed, and is decoded after the reset if its channel is open, which it is
 not unless the frame carries ``sou``. A frame being decoded is abandoned
-without a record, and a record that was being sent is cut short. The
-``CORE_RESET`` command itself is answered with status 1.
+without a record and without a count. Up to two frames already taken end
+this way: the frame whose epochs run and the frame in write-back. A record
+that was being sent is cut short. The ``CORE_RESET`` command itself is
+answered with status 1.
 
 5.3 Outcomes of concurrent requests
 -----------------------------------
@@ -360,8 +365,9 @@ table access while BIST runs                       rejected, status 2
 table access or clear while a clear runs           rejected, status 2
 register command while the core reset is held      executed, status 1
 register write while decoding                      takes effect at the start of the next frame
-BIST mode set with frames in flight                the frame in progress is abandoned without a record,
-                                                   buffered frames are discarded (``RESET_DROPS``),
+BIST mode set with frames in flight                the frames taken, at most two, are abandoned
+                                                   without a record or a count, buffered frames
+                                                   are discarded (``RESET_DROPS``),
                                                    a frame arriving is aborted (``RX_DROPS``), all
                                                    channels close, and a record whose first byte
                                                    has entered the output FIFO is sent whole

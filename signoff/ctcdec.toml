@@ -110,7 +110,7 @@ reason = "The board load of 10 pF lies beyond the 2.6 pF Liberty limit of the 30
 
 [[timing.macro_pin]]
 name   = ["u_pad_tdo/pad"]
-reason = "The board load of 10 pF lies beyond the 0.70 pF Liberty limit of the 30 mA tri-state pad, while its tables reach 10 pF."
+reason = "The board load of 5 pF lies beyond the 0.70 pF Liberty limit of the 30 mA tri-state pad, while its tables reach 10 pF."
 
 [[timing.macro_pin]]
 name   = ["u_pad_ring_dout/pad"]
