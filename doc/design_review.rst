@@ -771,8 +771,9 @@ frame_cycles_max) over all runs.
      - open, 142 cycles, ``ctcdec:goals:bench_frame_cycles_max``
      - bench runs stress and workload
    * - F2
-     - A same-channel frame whose predecessor's first prefix needed a
-       language-model lookup is taken no earlier than 131 cycles after it,
+     - A same-channel frame whose predecessor ran a full beam and whose
+       first prefix needed a language-model lookup is taken no earlier
+       than 131 cycles after it,
        since the list settles 11 cycles after the last fetch and the
        7-cycle preparation follows the hand-over. The specification's
        112 + 10 + 3 = 125 left both out.

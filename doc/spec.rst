@@ -21,36 +21,35 @@ The top module ``ctcdec`` holds the pad cells and the core ``ctcdec_core``.
 A frame passes through the chip as follows. The receiver writes it into a
 slot of the two-port frame buffer on ``rx_clk``. The scheduler takes frames
 in arrival order on ``clk``, loads the channel's beam from the beam store and
-runs one epoch of 7 cycles for each of the 16 prefixes. In every cycle of an
-epoch four scoring lanes take four consecutive slots of the prefix's child
-list from the four trie banks. The candidates pass the language-model unit
-and enter the top-16 sorter. Write-back merges duplicates, allocates and
-releases word-history entries and stores the new beam. The output formatter
-sends the frame's result record.
+runs one epoch of 7 cycles for each live prefix, skipping empty slots. In
+every cycle of an epoch four scoring lanes take four consecutive slots of the
+prefix's child list from the four trie banks. The candidates pass the
+language-model unit and enter the top-16 sorter. Write-back merges
+duplicates, allocates and releases word-history entries and stores the new
+beam. The output formatter sends the frame's result record.
 
-A frame costs at most 128 core cycles. The lane work is 16 epochs of 7
-cycles, 112 cycles. A frame is taken in the cycle in which its first prefix
-is prepared, and its first fetch follows 7 cycles later, or 4 when that
-prefix needs no language-model lookup and the previous list has been copied
-out. The next frame's posteriors and beam are loaded during the last
-epochs. The list settles as soon as no fetch or candidate is in flight, at
-most 10 cycles after the last fetch, and a frame of another channel is
+A frame costs at most 128 core cycles. The lane work of a full beam is 16
+epochs of 7 cycles, 112 cycles. A frame is taken in the cycle in which its
+first prefix is prepared, and its first fetch follows 7 cycles later, or 4
+when that prefix needs no language-model lookup and the previous list has
+been copied out. The next frame's posteriors and beam are loaded during the
+last epochs. The list settles as soon as no fetch or candidate is in flight,
+at most 10 cycles after the last fetch, and a frame of another channel is
 taken then, so frames of different channels start at most 128 cycles apart.
 
 A frame of the channel just decoded takes its working beam from write-back,
-which hands it over once the list is copied and its duplicates, forced
-drops and floor are final. History pushes, compaction and the beam-store
-pass run beside the next frame, whose preparation reads words not yet
-pushed from write-back's pending list. Each result record leaves 15 cycles
-after its own frame's last fetch, or when write-back has decided the
-releases if that is later. A start-of-utterance frame of the channel waits
-while write-back's release is in flight. A frame of the channel just
-decoded is therefore taken at least 128 cycles after its predecessor, and
-131 when its predecessor's first prefix needed a language-model lookup,
-because the list, the copy and the hand-over follow the last fetch by at
-least 13 cycles. Merges, a copy restart near the last fetch and a forced
-release add to that, up to 142 cycles in the bench, over the limit (design
-review, section 4).
+which hands it over once the list is copied and its duplicates, forced drops
+and floor are final. History pushes, compaction and the beam-store pass run
+beside the next frame, whose preparation reads words not yet pushed from
+write-back's pending list. Each result record leaves 15 cycles after its own
+frame's last fetch, or when write-back has decided the releases if that is
+later. A start-of-utterance frame of the channel waits while write-back's
+release is in flight. The list, the copy and the hand-over follow the last
+fetch by at least 13 cycles, so after a predecessor with a full beam a frame
+of the channel just decoded is taken at least 128 cycles after it, and 131
+when the predecessor's first prefix needed a language-model lookup. Merges, a
+copy restart near the last fetch and a forced release add to that, up to 142
+cycles in the bench, over the limit (design review, section 4).
 
 Pins, formats, registers, ring commands and the TAP are given in the
 interface reference.
@@ -128,8 +127,8 @@ Domain          Reset alone by               Effect
 ``rx_clk``      none, only ``rst_n``         bytes ignored and not counted while in reset,
                                              ``rx_ready`` low until both sides of the frame
                                              buffer are out of reset
-``ring_clk``    none, only ``rst_n``         ring register cleared, the first reply carries
-                                             status 0
+``ring_clk``    none, only ``rst_n``         ring register cleared, the first reply after
+                                             ``rst_n`` is all zero
 ``tck``         ``trst_n``                   TAP in Test-Logic-Reset, test mode and BIST mode
                                              cleared, nothing else
 =============== ============================ ===================================================
@@ -323,9 +322,9 @@ survivors are the ranked candidates.
    every pb and pnb that is not INF.
 6. The survivors are written to the beam in rank order, and the other
    slots are marked empty. A slot freed by step 1 or step 2 may stay empty
-   between survivors. Empty slots make no candidates and every frame runs
-   16 epochs, so the records are the same as with the survivors packed into
-   slots 0 upwards, which is how the reference model writes them.
+   between survivors. Empty slots make no candidates and run no epoch, so
+   the records are the same as with the survivors packed into slots 0
+   upwards, which is how the reference model writes them.
 
 Every release sets the channel's last released word. The record carries the
 released words in release order, so a forced word comes first. At most three
@@ -382,6 +381,29 @@ Unit                      Domain     Function
 ``tap_ctrl``, ``bsr``     tck        TAP controller, data registers, boundary scan
 ``mbist_ctrl``            clk, rx    microcoded March engines, comparators, diagnosis
 ========================= ========== ===============================================================
+
+The ``clk``-domain units from ``frame_sched`` to ``history_unit`` form the
+``decoder`` unit, with the table port. Its one parameter is ``LANES`` (4). Its
+ports other than clock, resets, registers, counters and macro ports are these.
+
+============================================== =============================================
+Ports                                          Use
+============================================== =============================================
+``wr_gray``, ``hdr_gray`` in                   6-bit Gray counts of completed and published
+                                               slots, on ``rx_clk``, synchronized inside
+``rd_gray`` out                                6-bit Gray count of released slots, on ``clk``
+``tbl_req``, ``tbl_we``, ``tbl_sel``,          table access: ``tbl_sel`` 0 trie, 1 bigram,
+``tbl_addr``, ``tbl_wdata`` in                 2 unigram, 3 clear (with ``tbl_we`` 1)
+``tbl_taken``, ``tbl_reject`` out              one of them answers a one-cycle ``tbl_req`` in
+                                               the next cycle
+``tbl_ack``, ``tbl_rdata`` out                 one cycle when a taken access ends, with its
+                                               read data; for a clear, when the clear ends
+``rec_valid``, ``rec_first``, ``rec_byte`` out record bytes, held while ``rec_ready`` is low;
+``rec_ready`` in                               a byte moves when both are high
+============================================== =============================================
+
+A core reset or BIST answers an access in progress with ``tbl_reject`` and
+withdraws a record whose header byte has not moved.
 
 Every candidate, word end or not, reaches the sorter at most 10 cycles after
 its trie fetch, through bank read, output register, crossbar register,

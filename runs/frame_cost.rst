@@ -101,8 +101,8 @@ same_channel and bist runs), 115.3 for the workload's mean and 115.7 for
 back-to-back frames of one channel, and 163.9 cycles of idle latency,
 48.6 over the mean frame cost. Both goals stay open in
 ``signoff/pending``. A frame of the channel just decoded cannot be taken
-earlier than 13 cycles after its predecessor's last fetch, 128 cycles at
-best and 131 when the first prefix needed a language-model lookup, so the
+earlier than 13 cycles after its predecessor's last fetch, after a full
+beam 128 cycles at best and 131 when the first prefix needed a language-model lookup, so the
 limit needs the next frame prepared from the sorter's list before the
 hand-over, with the merges in the sorter.
 

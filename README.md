@@ -280,9 +280,9 @@ The main open items are these:
   latency 57.7 cycles over the mean frame cost against 48 (design review,
   findings F1, F2 and F7). The latency's worst frame is a forced release
   of two words whose list copy restarts and reads all 16 survivors again
-  before the release steps. A frame of the channel just decoded cannot
-  start earlier than 128 cycles after its predecessor, 131 with a
-  language-model lookup, in this architecture.
+  before the release steps. After a predecessor with a full beam, a frame
+  of the channel just decoded cannot start earlier than 128 cycles after
+  it, 131 with a language-model lookup, in this architecture.
 - tdo meets every electrical item on the 5 pF that the revised limits give
   it (run 57). The early tck branch of the tdo registers is kept: run 39's
   database showed about 0.1 ns of margin through the tck tree, and on 5 pF
