@@ -87,11 +87,12 @@ Core       ``VDD``, ``VSS``     1.2 V    1.08 V (slow), 1.32 V       5 and 5, sp
 Pad ring   ``IOVDD``, ``IOVSS`` 3.3 V    3.0 V (slow), 3.6 V (fast)  10 and 10
 ========== ==================== ======== =========================== =========================
 
-Sign-off puts the power at 115.51 mW under the heavier of its two loads,
-BIST of all ten macros (run 39), and at 99.40 mW while decoding at full
-rate (run 33). Static IR drop on the core grid at 1.25 times the heavier
-load is 1.03% on VDD and 0.97% on VSS (run 39). The pad ring's rails are
-not part of that analysis.
+On run 54's layout, sign-off puts the power at 117.9 mW under the heavier
+of its two loads, BIST of all ten macros, and at 103.67 mW while decoding
+at full rate (run 57, ``make power-decoding``). Static IR drop on the core
+grid is 1.01% on VDD and 0.98% on VSS under the BIST load, and 0.96% and
+0.93% while decoding, against a limit of 1.6% at the load itself (run 57).
+The pad ring's rails are not part of that analysis.
 
 The specification sets no order between ``VDD`` and ``IOVDD``. At power-up
 ``rst_n`` is held low until both supplies are stable and ``clk``,
@@ -153,8 +154,8 @@ Domain          Reset alone by               Effect
 ``rx_clk``      none, only ``rst_n``         bytes ignored and not counted while in reset,
                                              ``rx_ready`` low until both sides of the frame
                                              buffer are out of reset
-``ring_clk``    none, only ``rst_n``         ring register cleared, the first reply carries
-                                             status 0
+``ring_clk``    none, only ``rst_n``         ring register cleared, the first reply after
+                                             ``rst_n`` is all zero
 ``tck``         ``trst_n``                   TAP in Test-Logic-Reset, test mode and BIST mode
                                              cleared, nothing else
 =============== ============================ ===================================================
@@ -181,7 +182,7 @@ commands below in order.
 ==== ================================== ============================================================
 Step Command                            Purpose
 ==== ================================== ============================================================
-1    ``WRITE_REG`` 0x00, data 1         sets ``CONTROL.hold``, so no frame starts
+1    ``WRITE_REG`` 0x00, data 1         sets ``CONTROL.hold``, so no buffered slot is taken
 2    ``CLEAR_TABLES``                   zero in every table row
      ``READ_REG`` 0x01, repeated        until ``STATUS.idle`` is 1, when the clear has ended
 3    ``WRITE_TRIE``, ``WRITE_BIGRAM``,  the non-zero rows of the trie, both bigram ways and the
@@ -245,8 +246,9 @@ In shift the tester drives ``clk``, ``rx_clk`` and ``ring_clk`` as one
 ``rx_data[i]`` and unloaded on ``tx_data[i]``, one bit on every rising
 edge. The scan inputs are launched between 0 and 12 ns after a rising edge,
 and ``tx_data`` is valid from 28 ns after a rising edge up to the next
-rising edge, so the tester strobes it just before that edge. Every chain
-holds 1,766 flops, so a load or unload takes 1,766 shift cycles.
+rising edge, so the tester strobes it just before that edge. Chain 0 holds
+1,793 flops and chains 1 to 7 hold 1,794 each, so a load or unload takes
+1,794 shift cycles, and chain 0's load begins with one filler bit.
 
 A lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from one
 clock tree to another. It is transparent while the clock of the flop before
@@ -286,32 +288,35 @@ may have written the macros.
 
 The eight chains run from the west data pads to the east data pads, each
 through the flops of one horizontal band of the core, with the small clock
-domains first and ``clk`` last. The chains of run 39's final netlist are
-listed below. Positions count flops from the scan-in pad, and every chain
-is non-inverting.
+domains first and ``clk`` last. The chains of run 54's final netlist are
+listed below as ``make handoff`` wrote them. Positions count flops from the
+scan-in pad, and every chain is non-inverting.
 
 ===== ============== ============== ===== ============================== ===============================
 Chain Scan-in (pad)  Scan-out (pad) Flops Clock domains in order (flops) Lockup latches
 ===== ============== ============== ===== ============================== ===============================
-0     rx_data[0] 15  tx_data[0] 34  1,766 rx_clk 162, clk 1,604          after flop 162, rx_clk to clk
-1     rx_data[1] 14  tx_data[1] 35  1,766 rx_clk 97, clk 1,669           after flop 97, rx_clk to clk
-2     rx_data[2] 13  tx_data[2] 36  1,766 rx_clk 25, clk 1,741           after flop 25, rx_clk to clk
-3     rx_data[3] 12  tx_data[3] 37  1,766 rx_clk 97, clk 1,669           after flop 97, rx_clk to clk
-4     rx_data[4] 6   tx_data[4] 43  1,766 clk 1,766                      none
-5     rx_data[5] 5   tx_data[5] 44  1,766 rx_clk 8, clk 1,758            after flop 8, rx_clk to clk
-6     rx_data[6] 4   tx_data[6] 45  1,766 rx_clk 8, clk 1,758            after flop 8, rx_clk to clk
-7     rx_data[7] 3   tx_data[7] 46  1,766 rx_clk 3, ring_clk 148,        after flop 3, rx_clk to
-                                          clk 1,615                      ring_clk, and after flop 151,
+0     rx_data[0] 15  tx_data[0] 34  1,793 rx_clk 97, clk 1,696           after flop 97, rx_clk to clk
+1     rx_data[1] 14  tx_data[1] 35  1,794 rx_clk 158, clk 1,636          after flop 158, rx_clk to clk
+2     rx_data[2] 13  tx_data[2] 36  1,794 rx_clk 62, clk 1,732           after flop 62, rx_clk to clk
+3     rx_data[3] 12  tx_data[3] 37  1,794 rx_clk 34, clk 1,760           after flop 34, rx_clk to clk
+4     rx_data[4] 6   tx_data[4] 43  1,794 rx_clk 30, clk 1,764           after flop 30, rx_clk to clk
+5     rx_data[5] 5   tx_data[5] 44  1,794 rx_clk 8, clk 1,786            after flop 8, rx_clk to clk
+6     rx_data[6] 4   tx_data[6] 45  1,794 rx_clk 10, ring_clk 2,         after flop 10, rx_clk to
+                                          clk 1,782                      ring_clk, and after flop 12,
+                                                                         ring_clk to clk
+7     rx_data[7] 3   tx_data[7] 46  1,794 rx_clk 1, ring_clk 148,        after flop 1, rx_clk to
+                                          clk 1,645                      ring_clk, and after flop 149,
                                                                          ring_clk to clk
 ===== ============== ============== ===== ============================== ===============================
 
-The chains hold all 14,128 scan flops and 8 lockup latches, and the longest
-equals the shortest. The TAP and the boundary-scan register keep plain flops
-and are in no chain. ``make handoff`` writes the ordered flop list of each
-chain (``chains/chainN.txt``, lockup latches marked) and this summary with
-the latches' locations (``chains/summary.txt``) from the final database.
-The shift of every chain of run 39's final netlist passed in the scan shift
-simulation (``make scan-shift``), at 1,766 flops each.
+The chains hold all 14,351 scan flops and 10 lockup latches, and the longest
+is one flop longer than the shortest. The TAP and the boundary-scan register
+keep plain flops and are in no chain. ``make handoff`` writes the ordered
+flop list of each chain (``chains/chainN.txt``, lockup latches marked) and
+this summary with the latches' locations (``chains/summary.txt``) from the
+final database. The shift of every chain of run 54's final netlist passed in
+the scan shift simulation (``make scan-shift``, run 57), at 1,793 and 1,794
+flops, with test mode entered through the TAP.
 
 6. Memory BIST
 ==============
@@ -349,10 +354,11 @@ bit, the fail bit, 8 bits of failing-read count, the 10-bit address and the
 address of 0x100 or above names a failure seen on port A only. One read of
 ``BIST_DIAG`` takes about 1,340 ``clk`` cycles at 20 MHz ``tck``.
 
-On run 39's final netlist BIST was seen done through the TAP 21,453 ``clk``
-cycles after BIST mode was set, with every macro passing, and a stuck bit placed in bigram way 1 was read back
-as address 0x26B, bit 13 (``make netlist-bist``). The chip must be brought
-up again as in section 4 after BIST.
+On run 54's final netlist BIST was seen done through the TAP 21,453
+``clk`` cycles after BIST mode was set, with every macro passing, and a
+stuck bit placed in bigram way 1 was read back as address 0x26B, bit 13
+(``make netlist-bist``, run 57). The chip must be brought up again as in
+section 4 after BIST.
 
 7. Hand-off views
 =================
@@ -400,10 +406,9 @@ section at the end of this document.
 =============
 
 The design is not signed off. The figures below are those of the run named
-in each row. Run 39 is the latest whole flow from synthesis, and its
-sign-off printed SIGNOFF FAIL with 24 checks passed. A fix marked as not
-yet run has been made in the constraints or the flow scripts and waits for
-the next whole flow.
+in each row. Run 54 is the latest whole flow from synthesis, and its
+sign-off, run 57, printed SIGNOFF OPEN with 26 checks passed and every
+failed item on the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -414,60 +419,43 @@ the next whole flow.
      - Figure
      - Run
      - Fix and state
-   * - Output hold at ``tx_data[0]``, fast corner, func and bist
-     - met
-     - -0.031 ns, 1 of 13 endpoints
-     - 39
-     - The fast-corner ECO adds delay cells on the tx output registers'
-       nets up to +0.05 ns. A trial on run 39's database reached
-       +0.226 ns with one cell. Not yet run in a whole flow.
-   * - Clock pin slew, typical corner
-     - 150 ps
-     - 152.53 ps on 2 of 14,590 pins (``u_writeback.stream_hold[88]``)
-     - 39
-     - The slow-corner ECOs size clock drivers from 175 ps at slow. Not
-       yet run in a whole flow.
-   * - Crossings from the ``rx`` pins
-     - every crossing listed
-     - 148 unlisted in func and bist
-     - 39
-     - The scan-data bound now starts at the clock ``rx_clk``. The
-       crossing, constrained, exception and SDC checks pass on run 39's
-       layout. Not yet run in a whole flow.
-   * - Load on ``tdo`` (electrical check)
-     - within the pad's tables
-     - 10.35 pF, 12 of 37 items fail on this pin
-     - 39
-     - The constraints and limits now give ``tdo`` a 5 pF board load
-       (one TDI input and its trace), which with the pad's own pin lies
-       within the tables. Not yet run in a whole flow.
    * - Signal wires above Metal5 (routing check)
      - Metal5
      - the check counts the 34 signal bond pads' TopMetal2 shapes as
        wires; ``make check-top-layer`` finds no signal wire above Metal5
-       in 2,216,010 segments
-     - 39
+       in 2,513,053 segments
+     - 57
      - A fault of the sign-off command, open on its pending row.
+   * - Longest single frame
+     - 128 cycles
+     - 142 cycles; means 115.3 cycles for 32 channels in turn and 115.7
+       for back-to-back frames of one channel
+     - RTL bench
+     - Open. After a predecessor with a full beam, a frame of the channel
+       just decoded is taken no earlier than 128 cycles after it (ctcdec
+       specification, section 1).
+   * - Result latency over the frame cost, decoder idle
+     - 48 cycles
+     - 57.7 cycles (173.0 against 115.3), a forced release of two words
+     - RTL bench
+     - Open (ctcdec specification, section 10).
    * - Setup after placement, scaled wire estimates
      - -0.48 ns (5%)
-     - -0.568 ns in func, capture and bist
-     - 34, 40, 41
-     - The routed chip meets setup (+0.107 ns in run 39).
-   * - Cost of a single frame
-     - 128 cycles
-     - up to about 152 cycles, 125.6 cycles on average for back-to-back
-       frames of one channel
-     - RTL bench
-     - Open.
+     - -0.541 ns in func
+     - 54
+     - The routed chip meets setup by +0.228 ns and hold by +0.039 ns
+       (run 57).
    * - Four-state reset simulation
      - --
      - runs on a netlist, because the decoder RTL does not elaborate in
        Icarus Verilog (arrays of packed structures, loop-indexed selects)
-     - --
-     - Open.
+     - 57
+     - Passes on run 54's final netlist (``make four-state-final``).
 
 The sign-off's pending list holds every item that is not met, with its
-figure.
+figure. The current density of run 54's grid reaches 69.4% of the DC limit
+on a VDD Metal1 rail at 1.25 times the BIST load (run 57,
+``make check-current-density``), within the project's 70% mark.
 
 9. Boundary scan
 ================
@@ -524,13 +512,15 @@ and hold it until the next one, and every input cell must read its pin.
 The check must fail on ``tests/cases/bsdl/ctcdec_swapped.bsd``, in which
 the cells of ``tx_data[3]`` and ``tx_data[4]`` are swapped.
 
-The runs of the check on run 39's netlists are listed below.
+The runs of the check on run 54's netlists are listed below. The pass on
+the final netlist is run 57's own check. The other three ran by hand on the
+same netlists, the synthesized ones through ``make check-bsdl-cases``.
 
 =================== ==================== ====================== ======= ==========
 Netlist             BSDL                 Result                 Compile Simulation
 =================== ==================== ====================== ======= ==========
-final               ``ctcdec.bsd``       pass                   18 s    16 s
-final               ``ctcdec_swapped``   fail, 20 EXTEST errors 17 s    15 s
-synthesized         ``ctcdec.bsd``       pass                   23 s    14 s
-synthesized         ``ctcdec_swapped``   fail, 20 EXTEST errors 22 s    16 s
+final               ``ctcdec.bsd``       pass                   8 s     7 s
+final               ``ctcdec_swapped``   fail, 20 EXTEST errors 9 s     7 s
+synthesized         ``ctcdec.bsd``       pass                   10 s    7 s
+synthesized         ``ctcdec_swapped``   fail, 20 EXTEST errors 10 s    6 s
 =================== ==================== ====================== ======= ==========
