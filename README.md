@@ -275,7 +275,16 @@ The main open items are these:
   setup by +0.228 ns.
 - The current density of run 57 reaches 69.4% of the DC limit on a VDD
   Metal1 rail at 1.25 times the BIST load, just under the 70% mark (run
-  50: 55.8%). The cause was not traced.
+  50: 55.8%). Read from run 57's grid analysis: the worst segments lie on
+  the VDD rail at y = 1069.74 um, beside the west VDD pad (y 1121 to
+  1191 um), between the core ring's via stack at x = 341 um and the first
+  TopMetal1 strap 58 um inside. There the rail carries 0.244 mA (at the
+  load itself) in parallel with the strap stacks, while the scan flops
+  beside it draw 4.5 uW each. Of the 2,474 Metal1 segments that carry
+  over 0.1 mA, 2,377 lie within 260 um of the core ring's west or east
+  side. Why the figure rose from run 50's
+  was not traced, since run 50's analysis files were lost with its
+  machine.
 - The longest single frame is 142 cycles against 128, and the worst idle
   latency 57.7 cycles over the mean frame cost against 48 (design review,
   findings F1, F2 and F7). The latency's worst frame is a forced release
