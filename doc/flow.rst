@@ -257,7 +257,8 @@ whose BiCGSTAB solve sums in thread order, and its placed design differs
 (130,344 against 129,545 instances after the timing-driven buffering), as
 run 35 did from run 33. Every stage after global placement then differs
 too, and run 49's placement of run 48's commit reads -0.550 ns against
--0.389 ns.
+-0.389 ns. On the RTL of commit e7c0acb, run 54 placed at -0.541 ns and
+the CI placements of runs 55 and 60 at -0.284 and -0.652 ns.
 
 =================== ============================ ==============================================
 Stage               Script                       Database

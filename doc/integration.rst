@@ -12,6 +12,8 @@ west pads, returns words on the east pads, is configured over a register
 ring on the north pads, and is tested through an IEEE 1149.1 TAP. The pins
 and their formats are specified in the ctcdec interface reference, and every
 pad with its number, position and pad cell is listed in the ctcdec pinout.
+The layout figures in these notes are those of run 54, the layout of
+release 1.1, from its sign-off runs 57 and 59, which gave the same figures.
 
 1. Package and board
 ====================

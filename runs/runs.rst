@@ -72,6 +72,9 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 55  CI, clean clone, commit 49c2809  ci-flow   -0.284   -6.727   -0.667                             12 steps passed in 1,032 s beside run 54
 56  run 54 sign-off at stage 5_10    signoff   +0.159   0        +0.029                             stopped; electrical failed at the clk pad's p2c pin
 57  run 54 sign-off, commit 7af3a3d  signoff   +0.228   0        +0.039                  2,256,200  SIGNOFF OPEN; only routing (tool:) and the goals open
+58  release attempt, commit c534a54  signoff                                                        stopped after 13 minutes for run 59
+59  release sign-off, commit a24a278 signoff   +0.228   0        +0.039                  2,256,200  Release 1.1: sign-off of run 54's layout; SIGNOFF OPEN
+60  CI, clean clone, commit ba9134e  ci-flow   -0.652   -24.295  -0.673                             12 steps passed in 559 s, alone on the machine
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -650,3 +653,17 @@ Stage 5_11 now buffers that pin, and run 57, the sign-off of the result,
 gave SIGNOFF OPEN with 26 checks passed and only the pending rows open,
 and all 12 of the project's own checks passed.
 
+Run 58 was a first attempt at the release sign-off from a clean clone of
+commit c534a54. It was stopped after 13 minutes, once the documents of
+commit a24a278 were ready, because the tool held 17 GB and two sign-offs
+would not fit side by side. Run 59 is ``make signoff`` and ``make handoff``
+from a clean clone of commit a24a278 with a copy of run 54's build folder:
+every stage read up to date, the tool gave SIGNOFF OPEN with 26 checks
+passed and the figures of run 57, and all 12 own checks passed, in 4,516 s.
+It is release 1.1 (``runs/release_1_1.rst``).
+
+Run 60 is ``.ci/run`` from a clean clone with an empty HOME at commit
+ba9134e, with nothing else running: 12 steps in 559 s, the flow step 510 s
+of it, the mutant check at 26 of 30 and 14 of 20. Its placement reads
+-0.652 ns in func, against -0.284 ns in run 55 and -0.541 ns in run 54, on
+the same RTL and placement inputs (physical flow document, section 7).

@@ -11,13 +11,15 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 
 The design is not signed off: SIGNOFF PASS is not reached. The current
 layout is run 54, a whole flow from synthesis of the RTL of commit e7c0acb,
-with the flow of commit 7af3a3d. Its sign-off (run 57, `runs/layout_run54.rst`)
-gave **SIGNOFF OPEN**: 26 checks passed, setup is met by +0.228 ns and hold
-by +0.039 ns in every mode and corner, DRC and LVS are clean, and all 12 of
-the project's own checks pass. Release 1.0 (commit 6ef9311, run 50's
-layout) carries the RTL before the mends below.
+with the flow of commit 7af3a3d. It is release 1.1 (commit a24a278), whose
+sign-off, run 59, is one `make signoff` from a clean clone
+(`runs/release_1_1.rst`). It gave **SIGNOFF OPEN**: 26 checks passed,
+setup is met by +0.228 ns and hold by +0.039 ns in every mode and corner,
+DRC and LVS are clean, and all 12 of the project's own checks pass.
+Release 1.0 (commit 6ef9311, run 50's layout) carries the RTL before the
+mends below.
 
-Six defects of the release RTL were later shown at the pins, and are
+Six defects of release 1.0's RTL were later shown at the pins, and are
 mended at their causes in commit e7c0acb:
 
 - ring commands loaded while `CLEAR_TABLES` ran were lost or answered
@@ -33,7 +35,7 @@ mended at their causes in commit e7c0acb:
 - `rx_ready` rose for one `rx_clk` cycle after an `rst_n` release with
   BIST mode set.
 
-Each has a bench test that fails on the release RTL and passes on the
+Each has a bench test that fails on release 1.0's RTL and passes on the
 mended one (verification document, sections 6 and 8).
 
 What stays open is the routing `tool:` row and two goals:
@@ -53,8 +55,10 @@ and the project's checks, in the runs of the run table in `runs/runs.rst`.
 Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 54 the
 latest, from synthesis of the mended RTL, whose sign-off (run 57, with the
 project's own checks beside it) is recorded in `runs/signoff.csv`
-(`runs/layout_run54.rst`). Figures in parentheses are run 50's, on the
-release RTL.
+(`runs/layout_run54.rst`). Run 59, the sign-off of release 1.1 on the same
+layout, gave the same figures in every row that names run 57
+(`runs/release_1_1.rst`). Figures in parentheses are run 50's, on the
+RTL of release 1.0.
 
 | Target                                             | Limit          | Measured                       | Source                        |
 |----------------------------------------------------|----------------|--------------------------------|-------------------------------|
@@ -67,12 +71,12 @@ release RTL.
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
 | BIST on the netlist, all ten macros                | 30,000 cycles  | done by 21,453, every macro passing; stuck bit at macro 6, 0x26B, bit 13 read back through the TAP | `make netlist-bist`, run 57 |
 | Scan shift through every chain of the netlist      | all 8 chains   | 1,793 and 1,794 flops (14,351), all pass, test mode through the TAP | `make scan-shift`, run 57 |
-| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.541 ns in func on estimates with the slow-corner wire capacitance scaled by 1.37, missed (CI run 55's placement of the same RTL: -0.284 ns; run 48: -0.389 ns) | placed timing of run 54 |
+| Setup, slow corner with 5% OCV, after placement    | within 5%: -0.48 ns | -0.541 ns in func on estimates with the slow-corner wire capacitance scaled by 1.37, missed (CI's placements of the same RTL: -0.284 ns in run 55, -0.652 ns in run 60; run 48: -0.389 ns) | placed timing of run 54 |
 | Setup, every mode, routed, slow corner             | met            | met, +0.228 ns worst in func, capture and bist (run 50: +0.143 ns) | sign-off slack, run 57 |
 | Hold, every mode, routed                           | met            | met, +0.039 ns worst (run 50: +0.050 ns) | sign-off slack, run 57 |
 | Clock pin slew, typical corner                     | 150 ps         | 142.48 ps worst, 0 of 14,815 pins over (run 50: 128.76 ps); port skew within its limits | sign-off clocks, run 57 |
 | Final netlist against the RTL                      | equal          | 6 of 6 items pass (ports, outputs, registers, clocks, resets, macros) | sign-off rtl, run 57 |
-| Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,240 (run 50: 108,761) | sign-off size, run 57 |
+| Logic cells, buffers and ties aside                | 141,450 (1.5 times the corrected plan of 94,300) | 108,237 (run 50: 108,761) | sign-off size, run 57 |
 | Power, heavier load (BIST of all ten macros)       | none           | 117.9 mW; decoding 103.67 mW | sign-off power, run 57; `make power-decoding`, run 57 |
 | Static IR drop per rail                            | 1.6%           | 1.01% VDD, 0.98% VSS (BIST); 0.93% and 0.96% (decoding) | sign-off ir and `make power-decoding`, run 57 |
 | Current density                                    | under 70% of DC limit | 69.4% worst (VDD Metal1 rail, BIST at 1.25 times; run 50: 55.8%) | `make check-current-density` on the sign-off's IR output, run 57 |
@@ -149,20 +153,19 @@ RTL changes since the freeze:
 
 ## Releases
 
-Release 1.0 is commit 6ef9311, the layout of run 50 on the RTL before the
-mends of commit e7c0acb. Its sign-off (run 52, `runs/release_1_0.rst`)
-gave SIGNOFF OPEN with the same three open rows as below.
+| Release | Commit  | Layout | Sign-off run | Verdict      | Record                  |
+|---------|---------|--------|--------------|--------------|-------------------------|
+| 1.1     | a24a278 | run 54, RTL of commit e7c0acb | 59 | SIGNOFF OPEN | `runs/release_1_1.rst` |
+| 1.0     | 6ef9311 | run 50, RTL before the six mends | 52 | SIGNOFF OPEN | `runs/release_1_0.rst` |
 
-The layout of the mended RTL, run 54, is signed off as SIGNOFF OPEN by
-run 57 at commit 7af3a3d (`runs/layout_run54.rst`). It is not yet a
-release:
+Each release's sign-off is one `make signoff` from a clean clone of its
+commit, with a build folder whose stages were all up to date, so the tool
+and the project's own checks judged the layout built from that commit's
+files. Release 1.1's views were built by `make handoff` from run 54's
+database; run 59 found them up to date.
 
-- **Sign-off.** Run 57 ran the sign-off tool with `--record` from the
-  run's own clone at commit 7af3a3d, with the project's own checks beside
-  it as `make own-checks` runs them. Its own checks all passed. No clean
-  clone has repeated it as one `make signoff`.
 - **Release bars.** `signoff/pending` is not empty, so no run uses the
-  release bars (`--release`). The rows that keep it from them:
+  release bars (`--release`). The rows that keep release 1.1 from them:
   - routing, a `tool:` row: the bond-pad port shapes are counted as wires
     above Metal5;
   - the goal of at most 128 cycles for the longest single frame, missed
@@ -171,14 +174,14 @@ release:
     cost, missed at 57.7 cycles.
 - **Not signed off.** Those three items. The layout is otherwise judged
   against every limit of the specification.
-- **Views.** `make handoff` was not run on run 54's database. Run it from
-  a checkout, with the kit in `$PDK_ROOT` and the flow in `$FLOW_HOME`. It
-  runs every stage whose inputs changed, or the whole flow in an empty
-  build folder (about three and a half hours at 12 threads on the machine
-  of run 54), and writes into `build/flow/ctcdec/handoff/` the GDS with
-  seal ring and fill, the abstract LEF, the netlists with and without
-  supply pins, SPEF and Liberty at the slow and fast corners, the SDC of
-  each mode and the chain lists.
+- **Rebuilding the views.** Run `make handoff` from a checkout, with the
+  kit in `$PDK_ROOT` and the flow in `$FLOW_HOME`. It runs every stage
+  whose inputs changed, or the whole flow in an empty build folder (about
+  three and a half hours at 12 threads on the machine of run 54), and
+  writes into `build/flow/ctcdec/handoff/` the GDS with seal ring and fill,
+  the abstract LEF, the netlists with and without supply pins, SPEF and
+  Liberty at the slow and fast corners, the SDC of each mode and the chain
+  lists.
 
 ## Hand-off
 
@@ -228,10 +231,9 @@ on the placed database, the floorplan check, the chain trace and the
 port-register check and the pinout check on the placed database, and the
 four-state reset simulation and the BSDL check of the synthesized netlist
 in Icarus Verilog. The flow starts first and the other steps run beside
-it. Run 55, a clean clone with an empty HOME at commit 49c2809, passed its
-12 steps in 1,032 s (17 minutes), at the lowest priority beside run 54's
-ECO stages; the flow step took 983 s of it. CI's time alone was not
-measured.
+it. Run 60, a clean clone with an empty HOME at commit ba9134e, with
+nothing else running on the machine, passed its 12 steps in 559 s (9
+minutes, `.ci/run` as a whole); the flow step took 510 s of it.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
@@ -271,8 +273,8 @@ document (`doc/flow.rst`) lists every stage and target.
 The main open items are these:
 
 - Run 54 placed at -0.541 ns, beyond the 5% mark of -0.48 ns, while CI's
-  placement of the same RTL read -0.284 ns. Its routed sign-off meets
-  setup by +0.228 ns.
+  placements of the same RTL read -0.284 ns (run 55) and -0.652 ns (run
+  60). Its routed sign-off meets setup by +0.228 ns.
 - The current density of run 57 reaches 69.4% of the DC limit on a VDD
   Metal1 rail at 1.25 times the BIST load, just under the 70% mark (run
   50: 55.8%). Read from run 57's grid analysis: the worst segments lie on
@@ -303,6 +305,8 @@ The main open items are these:
 - Placements at the pinned 12 threads do not always match: run 42's
   equals run 39's, while a placement run beside run 42 and run 49's
   placement of run 48's commit differ (physical flow document, section 7).
+  CI's placements of one RTL and flow read -0.284 ns in run 55 (beside
+  run 54) and -0.652 ns in run 60 (alone).
 - Mutants: the tool's draw on commit f85aeda catches 26 of 30 over all
   modules and 14 of 20 in control logic, exactly at the bars. Its prover
   could not read its model of this RTL (a signal defined twice in the
