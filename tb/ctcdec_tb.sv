@@ -73,6 +73,9 @@ module ctcdec_tb;
   // finished that record's frame.
   localparam real IDLE_MARGIN_CYCLES = 100.0;
 
+  // longest idle result latency, specification section 10
+  localparam real LATENCY_BOUND_CYCLES = 173.0;
+
   // -------------------------------------------------------------------------
   // Pins
   // -------------------------------------------------------------------------
@@ -1110,6 +1113,9 @@ module ctcdec_tb;
             fail($sformatf("frame %0d measured for latency with the decoder busy", arg));
           cycles = (record_time[arg2] - frame_end_time[arg]) / clk_period;
           $display("LATENCY frame %0d record %0d cycles %0.1f", arg, arg2, cycles);
+          if (cycles > LATENCY_BOUND_CYCLES)
+            fail($sformatf("frame %0d: record %0d after %0.1f cycles, over the bound of %0.2f",
+                           arg, arg2, cycles, LATENCY_BOUND_CYCLES));
           if (latency_frames == 0 || cycles > latency_max) begin
             latency_max = cycles;
             latency_frame = arg;

@@ -725,12 +725,78 @@ def idle_utterances(run, utterances, late=(None, 0)):
         run.clocks(8.2)
 
 
+# Another channel's two-frame utterance takes the two banks that a channel
+# decoded alone alternates between, so the next frame of that channel loads
+# its beam and the words of its entries again.
+LOAD_CHANNEL = 1
+LOAD_PHASES = range(0, 25, 3)
+MERGED_SEEDS = (2009, 4420, 5149, 5962, 7752, 8502, 13614)
+
+
+def take_banks(run):
+    for frame in (cost_frame(LOAD_CHANNEL, "ab", blank=60, sou=True), cost_frame(LOAD_CHANNEL, eou=True)):
+        run.frame(frame)
+        run.rx_sync()
+        run.wait_records()
+        run.wait_clk(IDLE_CYCLES)
+
+
+def target_frames(run, utterances, phases=(0,), load=False):
+    """Each utterance up to its target frame, one frame at a time, with the
+    target sent later by each of phases in clk cycles, after the banks were
+    taken if load is set. Only the target is measured, and an end of
+    utterance follows it."""
+    for scale, frames, target in utterances:
+        for late in phases:
+            run.write_reg(cm.LM_SCALE, scale)
+            run.clocks(50.0)
+            for position, frame in enumerate(frames[:target + 1]):
+                if position == target and load:
+                    take_banks(run)
+                if position == target:
+                    run.wait_clk(late)
+                index = run.frame(frame)
+                run.rx_sync()
+                run.wait_records()
+                if position == target:
+                    run.step(OP_FIGURE_LATENCY, 0, index, run.records_expected - 1)
+                run.wait_clk(IDLE_CYCLES)
+            run.frame(cost_frame(SHORT_CHANNEL, eou=True))
+            run.rx_sync()
+            run.wait_records()
+            run.wait_clk(IDLE_CYCLES)
+            run.clocks(8.2)
+
+
+def merged_forced_utterances(lexicon):
+    """Utterances with a frame of 16 live slots whose record is a forced
+    release of two words after a text merge, with that frame. The seeds are
+    those of such utterances whose copy restarts after the last fetch."""
+    found = []
+    for seed in MERGED_SEEDS:
+        rng = random.Random(f"{SEED}-latency-merged-{seed}")
+        shares = rng.choice([ZERO_SHARES, SPARSE_SHARES])
+        frames = zero_utterance(rng, SHORT_CHANNEL, shares)
+        probe = ReleaseProbe(lexicon.tables)
+        probe.write_reg(cm.LM_SCALE, seed % 3)
+        for position, frame in enumerate(frames):
+            record = probe.frame(frame)
+            if forced_words(record) == 2 and probe.cases[-1]["merge"] >= 1 and len(probe.old_live) == 16:
+                found.append((seed % 3, frames, position))
+                break
+        else:
+            raise RuntimeError("a merged forced release of the latency run has lost its case")
+    return found
+
+
 def run_latency(small, rng):
-    run = Run("latency", watchdog_us=2500)
+    run = Run("latency", watchdog_us=3500)
     run.note("idle decoder, three-word end-of-utterance record, a frame with a forced "
              "release and two releases, a frame with six merges and a one-slot frame behind it, "
              "then utterances of one- and two-letter words with forced releases of two and "
-             "three words and one with sparse posteriors, one frame at a time")
+             "three words and one with sparse posteriors, one frame at a time, the sparse one "
+             "again with its beam loaded at nine rx_clk phases, and forced releases of two "
+             "words after a text merge, with and without a beam load")
     run.load_tables(small.tables, TABLE_SMALL)
 
     def three_words(model, records, frames):
@@ -791,6 +857,15 @@ def run_latency(small, rng):
         raise RuntimeError("the sparse utterances of the latency run have lost their last-slot frame")
     for scale, frames, position in kept:
         idle_utterances(run, [(scale, frames)], (position, LAST_SLOT_DELAY))
+
+    # the last-slot frames again with their beam loaded, over the rx_clk phase
+    target_frames(run, kept, LOAD_PHASES, load=True)
+
+    # forced releases of two words after a text merge, as decoded alone and
+    # with the beam loaded
+    merged = merged_forced_utterances(sparse)
+    target_frames(run, merged)
+    target_frames(run, merged, load=True)
     run.write_reg(cm.LM_SCALE, cm.REGISTER_RESET[cm.LM_SCALE])
     run.read_counters()
     run.flush_ring()
