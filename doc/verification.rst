@@ -552,6 +552,51 @@ for the built-in program and between 4,080 and 4,250 cycles for the program
 BIST document, sections 6 and 10, with the polling delay. The limits on the figures
 are checked by the sign-off tool.
 
+5.1 Latency segments
+--------------------
+
+The unit check in ``tests/unit/latency_path`` runs the latency run with a
+probe beside the testbench. The probe is a second top-level module that
+reads the receiver, the scheduler, write-back and the output formatter by
+hierarchical reference, so the testbench stays as the sign-off tool runs
+it. Each event is printed with the time of the edge that ends its cycle and
+the count of ``clk`` edges. Whole cycles are taken from that count, because
+the half period of 4.8075 ns is rounded to 4.808 ns at the 1 ps precision.
+``check_latency_path.py`` reads the log, matches the n-th last byte sampled
+at the west pads to frame n of the testbench, and splits the latency of
+every measured frame at the take (``frame_taken``), the last fetch (F) and
+the record load (L). The rules of the four segments are listed below, in
+``clk`` cycles of 9.615 ns.
+
+============== ===============================================================
+Segment        Rule
+============== ===============================================================
+A, to take     at most 11.08, or with a beam load at most its start after the
+               last byte plus 25 plus its history reads, and never above 40.04
+B, to F        7 per live slot plus 3 with the short preparation, else plus 6
+C, to L        every restart by F+11, the copy done by F+31 and then the
+               merge pass (one cycle per merge plus one, at most 8 merges),
+               3 cycles for a forced release, one per release plus one,
+               3 for the release read, 1 in the record state and the cycles
+               held there, with a held record loaded at F+16 and C at most 50
+D, to last     3b-1 or 3b for a record of b bytes
+Total          within 0.05 of the testbench's figure and at most 229.04
+============== ===============================================================
+
+After a restart the copy reads the list again from the resume place, one
+place a cycle, and ends 3 cycles after it reads the last survivor, or 4
+when that survivor is a duplicate. That is 19 or 20 cycles only for a
+resume at place 0 with 16 survivors. An end-of-utterance frame loads its
+record without a copy, so only the limit on C and the hold apply to it.
+
+The check fails on a probe line it cannot parse, a missing event, a count
+of last bytes that differs from the frames sent, or a log without a
+measured frame. ``make -C tests/unit/latency_path all`` also requires it to
+fail on a copy of the log with the last frame's last fetch moved one cycle
+later and on a copy without the ``LATENCY`` lines. No frame of the latency
+run loads its beam from the beam store, because every channel's beam is
+still cached, so the beam-load part of the rule on A is not exercised.
+
 6. Scenario files
 =================
 

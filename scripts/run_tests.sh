@@ -112,6 +112,7 @@ step unit_io       make -C tests/unit/io all BUILD="$PWD/build/unit_io"
 step unit_mbist    make -C tests/unit/mbist all
 step unit_decoder  make -C tests/unit/decoder all
 step unit_latency  make -C tests/unit/latency all
+step unit_latency_path make -C tests/unit/latency_path all
 step signoff       signoff_function
 wait "$flow_job"
 finish flow

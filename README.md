@@ -222,8 +222,8 @@ The test command, which CI runs, is
 It runs the reference model's own tests, the check of the generated
 tables and scenarios, the current-density check on its samples, the
 check of the BIST microcode against the RTL's built-in words, the unit
-benches (I/O units, memory BIST, decoder, candidate latency), the sign-off
-tool's lock, design,
+benches (I/O units, memory BIST, decoder, candidate latency, latency
+segments), the sign-off tool's lock, design,
 bench, coverage and mutant checks, and the flow through detailed placement
 with its checks: timing with every constraint matched, the design checks
 (macros legal, every supply pin connected), the sign-off tool's early run
