@@ -73,8 +73,10 @@ module ctcdec_tb;
   // finished that record's frame.
   localparam real IDLE_MARGIN_CYCLES = 100.0;
 
-  // longest idle result latency, specification section 10
-  localparam real LATENCY_BOUND_CYCLES = 173.0;
+  // Longest idle result latency, 229.04 cycles (specification, section 10).
+  // clk's half period is rounded to the picosecond, so the bench's cycle
+  // is 9.616 ns and its figures read up to 0.03 cycles long.
+  localparam real LATENCY_BOUND_CYCLES = 229.07;
 
   // -------------------------------------------------------------------------
   // Pins

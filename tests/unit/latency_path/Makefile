@@ -53,12 +53,13 @@ run: $(LOG)
 check: $(LOG)
 	$(CHECK) $(LOG)
 
-# The last frame's last fetch is moved one cycle later, which must break
-# the fetch identity, and the log without its LATENCY lines must fail
-# for want of a measured frame.
+# The last measured frame's last fetch is moved one cycle later, which
+# must break the fetch identity, and the log without its LATENCY lines must
+# fail for want of a measured frame.
 negative: $(LOG)
 	mkdir -p $(NEGATIVE)
-	awk '/^PATH [0-9.]+ [0-9]+ last_fetch$$/ { last = NR } { line[NR] = $$0 } \
+	awk '/^PATH [0-9.]+ [0-9]+ last_fetch$$/ { fetch = NR } /^LATENCY frame/ { last = fetch } \
+	    { line[NR] = $$0 } \
 	    END { for (n = 1; n <= NR; n++) { \
 	        if (n == last) { split(line[n], field, " "); \
 	            printf "PATH %.3f %d last_fetch\n", field[2] + 9.615, field[3] + 1 } \

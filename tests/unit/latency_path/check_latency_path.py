@@ -19,6 +19,11 @@ RECORD_LIMIT = 50
 TOTAL_LIMIT = 229.04
 SUM_TOLERANCE = 0.05
 SLACK = 1e-6
+
+# The testbench rounds clk's half period to the picosecond, so its clock
+# runs at 9.616 ns while times are divided by 9.615 ns. Over 230 cycles
+# that reads up to 0.03 cycles long.
+PERIOD_SLACK = 0.03
 TABLE_ROWS = 15
 
 PATH_LINE = re.compile(r"PATH (\d+\.\d+) (\d+) (\w+)((?: \S+)*)$")
@@ -169,6 +174,7 @@ def build_frame(events, frame_done, index, record, bench_cycles, period):
     window = previous[-1] if previous else 0.0
     loads = between(events, "beam_load", window, take.time)
     frame.load = cycles(start, loads[-1], period) if loads else None
+    frame.load_to_take = whole(loads[-1], take) if loads else None
     frame.fills = len(between(events, "fill", loads[-1].time, take.time)) if loads else 0
 
     # write-back and output
@@ -229,11 +235,16 @@ def check_frame(frame):
     if abs(total - frame.bench) > SUM_TOLERANCE + SLACK:
         faults.append(f"segments add to {total:.2f}, testbench {frame.bench:.1f}")
 
-    take_bound = TAKE_LIMIT
-    if frame.load is not None:
-        take_bound = max(TAKE_LIMIT, frame.load + LOAD_ALLOWANCE + frame.fills)
-    if frame.take > min(take_bound, TAKE_CEILING) + SLACK:
-        faults.append(f"take {frame.take:.2f} over {min(take_bound, TAKE_CEILING):.2f}")
+    # A loaded beam is taken at most 25 cycles plus one a history read
+    # after its first beam read, counted in edges.
+    loaded = frame.load_to_take is not None and frame.load_to_take <= LOAD_ALLOWANCE + frame.fills
+    if frame.take > TAKE_LIMIT + PERIOD_SLACK and not loaded:
+        faults.append(f"take {frame.take:.2f} over {TAKE_LIMIT:.2f}"
+                      + ("" if frame.load is None else
+                         f", and {frame.load_to_take} cycles after the beam load, over "
+                         f"{LOAD_ALLOWANCE} + {frame.fills}"))
+    if frame.take > TAKE_CEILING + PERIOD_SLACK:
+        faults.append(f"take {frame.take:.2f} over {TAKE_CEILING:.2f}")
 
     epochs = 7 * frame.live + (3 if frame.short else 6)
     if frame.fetch != epochs:
@@ -276,7 +287,7 @@ def check_frame(frame):
     if frame.send not in (3 * frame.bytes - 1, 3 * frame.bytes):
         faults.append(f"last byte {frame.send} cycles after the load for {frame.bytes} bytes")
 
-    if total > TOTAL_LIMIT + SLACK:
+    if total > TOTAL_LIMIT + PERIOD_SLACK:
         faults.append(f"total {total:.2f} over {TOTAL_LIMIT}")
     return faults
 
