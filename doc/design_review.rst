@@ -825,12 +825,17 @@ frame_cycles_max) over all runs.
        a forced release and two releases read 69.4 cycles over the mean
        frame cost on the frozen RTL.
      - serious
-     - The latency run holds such frames, forced releases of two and
-       three words among them, and reports the worst idle frame, 57.7
-       cycles over the mean frame cost.
-     - open, 57.7 cycles over,
+     - The latency run holds such frames, among them forced releases of
+       two words after a text merge whose copy restarts after the last
+       fetch, and frames whose beam is loaded again, at nine ``rx_clk``
+       phases. It fails any frame over the longest idle latency derived in
+       specification section 10, 229.0 cycles or 113.7 over the mean frame
+       cost. Frame 319 comes closest at 178.0 cycles, a forced release of
+       two words whose best candidate comes from the last of 16 live slots
+       and whose beam and 8 history entries were loaded again.
+     - open, 113.7 cycles over at most,
        ``ctcdec:goals:result_latency_over_frame_cycles``
-     - bench run latency
+     - bench run latency, latency segment check
    * - F8
      - The specification described the frozen schedule.
      - minor

@@ -438,7 +438,10 @@ failed item on the sign-off's pending list.
        specification, section 1).
    * - Result latency over the frame cost, decoder idle
      - 48 cycles
-     - 57.7 cycles (173.0 against 115.3), a forced release of two words
+     - at most 113.7 cycles (229.0 against 115.3), derived for every idle
+       frame; the bench's closest, frame 319 of its latency run, reads
+       178.0 cycles, a forced release of two words from the last of 16
+       live slots after its beam and 8 history entries were loaded again
      - RTL bench
      - Open (ctcdec specification, section 10).
    * - Setup after placement, scaled wire estimates

@@ -534,14 +534,54 @@ total over the frame cost                                 39
 ========================================================= ========
 
 The record slot holds when the list needs no copy restart, merge or forced
-release. A frame with a forced release of two or three words decides its
-releases later than the slot. The worst idle frame of the bench's latency
-run is a forced release of two words whose best candidate comes from the
-last of 16 live slots. Its late insertion restarts the list copy, which
-reads all 16 survivors again before the forced release, floor and release
-steps, so its record is loaded 30 cycles after the last fetch. It reads
-173.0 cycles against a mean frame cost of 115.3, 57.7 over, and misses the
-limit (design review, section 4).
+release, and when the channel's beam is still in a working bank. The
+longest idle latency follows from the longest path through each step,
+given in the next table. Times are in ``clk`` cycles from the ``rx_clk``
+edge that samples a frame's last byte to the ``tx_clk`` edge that launches
+its record's last byte.
+
+=========================================== ====== ===========================================
+Step                                        Cycles Longest case
+=========================================== ====== ===========================================
+last byte to the take, beam loaded          40.04  header pointer 24 ``rx_clk`` cycles before
+                                                   the last byte (-24.96), first beam read 7
+                                                   cycles after the first ``clk`` edge, then
+                                                   16 beam reads and 32 history reads, 57
+                                                   cycles in all
+take to the last fetch                      118    16 epochs after a preparation of 6 cycles
+                                                   with a language-model lookup
+last fetch to the copy's last restart       11     last insertion 10 cycles after the last
+                                                   fetch, seen by the copy a cycle later
+copy from place 0                           20     16 places, 3 stages, 1 cycle for a
+                                                   duplicate in the last place
+merge pass                                  9      8 duplicates, one a cycle, and the exit
+forced release and floor                    3      one cycle and two
+releases                                    6      two releases, the decision, and the
+                                                   3-cycle read of the last word's back-off
+record load                                 1      first cycle of the record state
+seven bytes to the last launch              21     7 bytes into the FIFO, the header at the
+                                                   second rising ``tx_clk`` edge, 6 bytes at
+                                                   every other ``clk`` cycle
+total                                       229.04
+=========================================== ====== ===========================================
+
+With the beam in a working bank the take follows the last byte by at most
+11.08 cycles: the pointer moves 2 ``rx_clk`` cycles after it (2.08), the
+first ``clk`` edge comes within a cycle, and the synchronizer, the read of
+word 7 and the check take 8 more. A restart sends the copy back at most to
+place 0, and only the last one counts, because each one starts the copy
+again. A text has at most two sources among the candidates, the stay of
+the prefix that holds it and the one extension that makes it (6.4), so a
+frame has at most 8 duplicates and each survivor absorbs at most one. The
+merges then never wait for a target being written.
+
+The longest idle latency is therefore 229.0 cycles, 113.7 over the mean
+frame cost of 115.3, and misses the limit of 48 (design review, section
+4). The bench's latency run comes closest with frame 319 at 178.0 cycles.
+It is a forced release of two words whose best candidate comes from the
+last of 16 live slots, taken after its beam and the words of its 8 history
+entries were loaded again. That candidate's late insertion sends the copy
+back to place 0 7 cycles after the last fetch.
 
 Memory BIST takes 20,505 cycles against the limit of 30,000. The plan
 estimated about 32,000 cells with about 7,500 flops. The first full

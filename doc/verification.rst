@@ -188,8 +188,10 @@ document, and rows of the ctcdec design review.
        record, at a prune threshold of 80), and a frame with six merges
        followed at once by a one-slot frame of another channel, then eight
        utterances of 14 frames of the one- and two-letter lexicon and
-       one with sparse posteriors, every frame sent to an idle decoder
-       (section 5)
+       one with sparse posteriors, every frame sent to an idle decoder,
+       that one's forced release again with its beam loaded at nine
+       ``rx_clk`` phases, and seven forced releases of two words after a
+       text merge, with and without a beam load (section 5)
      - R4, R10, R11, specification 6.7
    * - bist
      - ``BIST_DIAG`` zero after reset, built-in March C- with the decoder idle
@@ -450,7 +452,7 @@ Figure                         Run          Measured
 ============================== ============ =====================================================
 ``frame_cycles``               workload     mean spacing of record completions, records 16 to 304
 ``same_channel_frame_cycles``  same_channel mean spacing of record completions, records 4 to 24
-``result_latency_cycles``      latency      longest of the run's 130 measured frames, from
+``result_latency_cycles``      latency      longest of the run's 153 measured frames, from
                                             the edge that samples the frame's 30th byte to
                                             the rising ``tx_clk`` edge that launches the
                                             record's last byte
@@ -497,7 +499,10 @@ measures every frame that it sends to an idle decoder and prints each as a
 line ``LATENCY frame F record R cycles K``. ``result_latency_cycles`` is the
 longest of them, and the line before it names that frame's record bytes. A
 measured frame fails the run if the record before it was launched less than
-100 cycles before the frame's last byte was sampled.
+100 cycles before the frame's last byte was sampled, or if it reads over
+229.07 cycles. That is the longest idle latency of specification section
+10, 229.04 cycles, and 0.03 for the bench's ``clk`` cycle of 9.616 ns,
+because the half period is rounded to the picosecond.
 
 The first three frames are sent after the frames before them have been
 decoded. An end-of-utterance frame loads its record straight from the best
@@ -530,8 +535,21 @@ word behind. That candidate is written back last, so the record waits
 longest. The frame is sent 19 cycles later than the others, which places
 its last byte at the ``rx_clk`` and ``tx_clk`` phases that gave the longest
 latency over delays of 0 to 25 cycles (171.1 to 173.0 cycles). It reads
-173.0 cycles (record ``9E 80 57 00 0C``) and sets
-``result_latency_cycles``.
+173.0 cycles (record ``9E 80 57 00 0C``).
+
+Before each of nine further copies of that frame, 0 to 24 cycles later in
+steps of 3, a two-frame utterance of channel 1 takes the two working banks
+that channel 30 has been using, so the scheduler loads the beam from the
+beam store and the words of its 8 history entries again. These frames read
+176.2 to 178.0 cycles, and frame 319, at 178.0, sets
+``result_latency_cycles``. Last come seven utterances whose frame of 16
+live slots carries a forced release of two words after a text merge, at
+the second set of unigram costs. Of the 28 such utterances among
+seeds 0 to 15,999, these are the ones whose copy restarted after the last
+fetch in a probe build of the bench, 5 cycles after it in each. They are
+sent with the beam in a working bank and then with it loaded, and read
+162.0 to 174.0 cycles. The latency segment check (section 5.1) shows the
+restart, the merge and the forced release of each.
 
 The sign-off tool compares the figure with ``frame_cycles`` of the
 workload, so a frame that costs less than the mean is held to a looser
@@ -592,10 +610,10 @@ record without a copy, so only the limit on C and the hold apply to it.
 The check fails on a probe line it cannot parse, a missing event, a count
 of last bytes that differs from the frames sent, or a log without a
 measured frame. ``make -C tests/unit/latency_path all`` also requires it to
-fail on a copy of the log with the last frame's last fetch moved one cycle
-later and on a copy without the ``LATENCY`` lines. No frame of the latency
-run loads its beam from the beam store, because every channel's beam is
-still cached, so the beam-load part of the rule on A is not exercised.
+fail on a copy of the log with the last measured frame's last fetch moved
+one cycle later and on a copy without the ``LATENCY`` lines. A beam load is
+counted in edges, from its first beam read to the take. The check prints
+the largest value that the run reaches in each step of the derivation.
 
 6. Scenario files
 =================
@@ -685,19 +703,20 @@ mistaken for passes.
   of the mode controller's step count.
 - ``bench_bist_cycles`` depends on where the 8.2 ns ring polls fall, so a
   change ahead of the first BIST can move it by up to about 42 cycles.
-- The latency run's frames with a forced release were found by random
-  searches with the model, which knows neither when a late insertion sends
-  the copy of the list back nor the clock phases. Of 6,000 sparse
-  utterances (seeds 1 to 200), the model marked 17 frames with the best
-  candidate in the last slot. All were simulated, 13 of them at 26 delays,
-  and none read more than 173.0 cycles, so ``result_latency_cycles`` may
-  still fall short of the longest idle latency.
+- The latency run's frames with a forced release were found by searches
+  with the model, which knows neither when a late insertion sends the copy
+  of the list back nor the clock phases. Its longest frame reads 178.0
+  cycles against the derived 229.04. The steps of the derivation that no
+  frame reaches are printed by the latency segment check: at most 10
+  history reads of a beam load against 32, no long preparation, restarts
+  no later than 7 cycles after the last fetch against 11, and at most 6
+  merges against 8.
 - Any change ahead of the sparse utterance moves its phases, and its
   frame can then read up to 1.9 cycles less until the delay is chosen
   again.
 - The watchdog is a time limit, not a progress check. The workload,
   same_channel and latency runs keep wide limits (6,000 us for a 1,334 us
-  run, and 2,500 us for 994 us), so a hung mutant costs time there.
+  run, and 3,500 us for about 2,200 us), so a hung mutant costs time there.
 
 8. Mutants
 ==========

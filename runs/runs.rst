@@ -75,6 +75,9 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 58  release attempt, commit c534a54  signoff                                                        stopped after 13 minutes for run 59
 59  release sign-off, commit a24a278 signoff   +0.228   0        +0.039                  2,256,200  Release 1.1: sign-off of run 54's layout; SIGNOFF OPEN
 60  CI, clean clone, commit ba9134e  ci-flow   -0.652   -24.295  -0.673                             12 steps passed in 559 s, alone on the machine
+61  routing check again, run 54      routing                                                        tool: row still open, 34 bond-pad shapes on TopMetal2
+62  latency run, bound at 173.0      bench                                                          bench fails: frame 191 at 177.3 cycles (runs/latency_bound.rst)
+63  latency bound 229.04, c6a04e8    bench                                                          bench, coverage, mutants pass; longest idle frame 178.0 cycles
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -667,3 +670,12 @@ ba9134e, with nothing else running: 12 steps in 559 s, the flow step 510 s
 of it, the mutant check at 26 of 30 and 14 of 20. Its placement reads
 -0.652 ns in func, against -0.284 ns in run 55 and -0.541 ns in run 54, on
 the same RTL and placement inputs (physical flow document, section 7).
+
+Runs 61 to 63 concern the idle result latency and its bound. Run 61 is the
+routing check alone on run 54's database, tried again with signoff 1.6d; it
+still counts the 34 bond-pad shapes. Run 62 holds each frame of the
+extended latency run to the listed 173.0 cycles and fails on a frame with
+its beam loaded again (177.3 cycles). Run 63 holds them to the derived
+229.04 cycles and passes, with the longest frame at 178.0 cycles and the
+mutant check at 26 of 30 and 14 of 20. The record is
+``runs/latency_bound.rst``.

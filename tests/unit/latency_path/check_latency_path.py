@@ -325,6 +325,17 @@ def print_maxima(frames):
         frame = max(frames, key=lambda frame: getattr(frame, key))
         print(f"largest {label:<14} {getattr(frame, key):>8.2f}  frame {frame.index}")
 
+    # the steps of the derived bound, as far as the run reaches them
+    steps = (("history reads of a load", lambda frame: frame.fills, 32),
+             ("restart after F", lambda frame: max([time for time, _ in frame.restarts], default=0), 11),
+             ("merges", lambda frame: frame.merges, 8),
+             ("releases", lambda frame: frame.releases, 2),
+             ("release reads", lambda frame: int(frame.release_read), 1),
+             ("long preparations", lambda frame: int(frame.live > 0 and not frame.short), 1))
+    for label, value, bound in steps:
+        frame = max(frames, key=value)
+        print(f"most {label:<23} {value(frame):>3} of {bound:<3} frame {frame.index}")
+
 
 def print_counts(frames):
     print()

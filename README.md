@@ -41,8 +41,8 @@ mended one (verification document, sections 6 and 8).
 What stays open is the routing `tool:` row and two goals:
 
 - the longest single frame is 142 cycles against 128;
-- the worst idle latency is 57.7 cycles over the mean frame cost against
-  48 (173.0 cycles on a forced release of two words).
+- the idle result latency, whose limit of 48 cycles over the mean frame
+  cost is missed (target table).
 
 <img src="runs/ctcdec_floorplan.png" width="480" alt="Floorplan of run 54's final database (the same floorplan as runs 39 and 50): the 64-pad ring with every pad named and coloured by kind, the ten SRAM macros labelled with role, size and orientation, with a triangle at each macro's origin and a bar on its pin edge, standard-cell rows and the VDD and VSS grid, without signal wiring">
 
@@ -65,7 +65,7 @@ RTL of release 1.0.
 | Frame cost, 32 channels in turn                    | 128 cycles     | 115.3 cycles (mean)            | bench run `workload`, commit 435830a |
 | Frame cost, back-to-back frames of one channel     | 128 cycles     | 115.7 cycles (mean)            | bench run `same_channel`, commit 435830a |
 | Longest single frame of any bench run              | 128 cycles     | 142 cycles (184 on the frozen RTL) | every bench run, commit 435830a |
-| Result latency over frame cost, decoder idle       | 48 cycles      | 57.7 (173.0 - 115.3), the worst of 130 idle frames, on a forced release of two words (record 9E 80 57 00 0C) | bench runs `latency`, `workload`, commit f85aeda |
+| Result latency over frame cost, decoder idle       | 48 cycles      | at most 113.7 (229.0 - 115.3), derived for every idle frame (specification, section 10); closest in the bench 62.7 (178.0), frame 319, a forced release of two words from the last of 16 live slots after its beam and 8 history entries were loaded again | bench runs `latency`, `workload`, commit c6a04e8, run 63 |
 | Candidate from trie read to sorter input           | 10 cycles      | 8 cycles on all 67,804 candidates of its seven runs | `tests/unit/latency`, commit 435830a |
 | BIST of all ten macros                             | 30,000 cycles  | 20,505 cycles, pass            | bench run `bist`              |
 | BIST diagnosis reports address and bit             | yes            | yes, on RTL with a stuck-bit model | `tests/unit/mbist`        |
@@ -171,7 +171,7 @@ database; run 59 found them up to date.
   - the goal of at most 128 cycles for the longest single frame, missed
     at 142 cycles;
   - the goal of at most 48 cycles of idle result latency over the frame
-    cost, missed at 57.7 cycles.
+    cost.
 - **Not signed off.** Those three items. The layout is otherwise judged
   against every limit of the specification.
 - **Rebuilding the views.** Run `make handoff` from a checkout, with the
@@ -287,13 +287,17 @@ The main open items are these:
   side. Why the figure rose from run 50's
   was not traced, since run 50's analysis files were lost with its
   machine.
-- The longest single frame is 142 cycles against 128, and the worst idle
-  latency 57.7 cycles over the mean frame cost against 48 (design review,
-  findings F1, F2 and F7). The latency's worst frame is a forced release
-  of two words whose list copy restarts and reads all 16 survivors again
-  before the release steps. After a predecessor with a full beam, a frame
-  of the channel just decoded cannot start earlier than 128 cycles after
-  it, 131 with a language-model lookup, in this architecture.
+- The longest single frame is 142 cycles against 128, and the idle
+  latency misses its limit (target table; design review, findings F1, F2
+  and F7). After a predecessor with a full beam, a frame of the channel
+  just decoded cannot start earlier than 128 cycles after it, 131 with a
+  language-model lookup, in this architecture. No bench frame reaches the
+  derived latency. In the latency run the longest beam load reads 10
+  history entries of the 32 allowed, no measured frame needs the long
+  preparation, the latest copy restart is 7 cycles after the last fetch
+  (11 allowed), the most merges are 6 (8 allowed), and no frame with a
+  restart after the last fetch also reads the back-off of its last
+  released word (`tests/unit/latency_path`).
 - tdo meets every electrical item on the 5 pF that the revised limits give
   it (run 57). The early tck branch of the tdo registers is kept: run 39's
   database showed about 0.1 ns of margin through the tck tree, and on 5 pF
@@ -316,9 +320,10 @@ The main open items are these:
   section 8).
 - Weaknesses of the mended RTL's tests: no run fills the output FIFO, so
   a record held back by a full FIFO when BIST mode is set is not
-  exercised; the BIST-entry sweep and the latency run's worst frame rest
-  on exact step timing and must be placed again when the decoder's timing
-  changes; `rx_ready` falls about four `clk` cycles into a core reset.
+  exercised; the BIST-entry sweep, the latency run's last-slot frame and
+  its seven merged forced releases, chosen by seed for a copy restart
+  after the last fetch, rest on exact step timing and must be chosen
+  again when the decoder's timing changes; `rx_ready` falls about four `clk` cycles into a core reset.
 - The decoder RTL does not elaborate in Icarus Verilog (arrays of packed
   structures and loop-indexed selects), so the four-state reset simulation
   runs on the synthesized netlist.
