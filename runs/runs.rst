@@ -78,6 +78,8 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 61  routing check again, run 54      routing                                                        tool: row still open, 34 bond-pad shapes on TopMetal2
 62  latency run, bound at 173.0      bench                                                          bench fails: frame 191 at 177.3 cycles (runs/latency_bound.rst)
 63  latency bound 229.04, c6a04e8    bench                                                          bench, coverage, mutants pass; longest idle frame 178.0 cycles
+64  CI, clean clone, commit d70b65e  ci-flow   -0.652   -24.295  -0.673                             13 steps passed in 1,074 s beside run 65
+65  release sign-off, commit d70b65e signoff   +0.228   0        +0.039                  2,256,200  Release 1.2: run 54's layout, latency bound; SIGNOFF OPEN
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -679,3 +681,15 @@ its beam loaded again (177.3 cycles). Run 63 holds them to the derived
 229.04 cycles and passes, with the longest frame at 178.0 cycles and the
 mutant check at 26 of 30 and 14 of 20. The record is
 ``runs/latency_bound.rst``.
+
+Run 64 is ``.ci/run`` from a clean clone with an empty HOME at commit
+d70b65e, at the lowest priority beside run 65. It passed its 13 steps,
+the latency segment check among them, in 1,074 s, the flow step 1,025 s
+of it, with the mutant check at 26 of 30 and 14 of 20. Its placement reads
+-0.652 ns in func, exactly as run 60's of the same flow inputs. Run 65 is
+``make signoff`` and ``make handoff`` from a clean clone of commit d70b65e
+with run 59's copy of run 54's build folder: every stage read up to date,
+the tool gave SIGNOFF OPEN with 26 checks passed, and all 12 own checks
+passed, in 4,773 s. Only the latency figures of ``runs/signoff.csv``
+changed (178 cycles, 62.7 over the mean frame cost). It is release 1.2
+(``runs/release_1_2.rst``).

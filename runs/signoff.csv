@@ -2,7 +2,7 @@ name,figure,value
 ctcdec,bench_bist_cycles,20505
 ctcdec,bench_frame_cycles,115.3
 ctcdec,bench_frame_cycles_max,142
-ctcdec,bench_result_latency_cycles,173
+ctcdec,bench_result_latency_cycles,178
 ctcdec,bench_same_channel_frame_cycles,115.7
 ctcdec,bench_sustained_end_ns,1.29742e+06
 ctcdec,bench_sustained_start_ns,978107
@@ -16,7 +16,7 @@ ctcdec,max_delays_ns,128.845
 ctcdec,multicycles,3
 ctcdec,period_ns,9.615
 ctcdec,power_mw,117.896
-ctcdec,result_latency_over_frame_cycles,57.7
+ctcdec,result_latency_over_frame_cycles,62.7
 ctcdec,setup_slack_ns,0.228249
 ctcdec,synth_cells,220244
 ctcdec,timed_endpoints,136643

@@ -11,13 +11,14 @@ macros, full scan, a microcoded memory BIST and an IEEE 1149.1 TAP sit in a
 
 The design is not signed off: SIGNOFF PASS is not reached. The current
 layout is run 54, a whole flow from synthesis of the RTL of commit e7c0acb,
-with the flow of commit 7af3a3d. It is release 1.1 (commit a24a278), whose
-sign-off, run 59, is one `make signoff` from a clean clone
-(`runs/release_1_1.rst`). It gave **SIGNOFF OPEN**: 26 checks passed,
+with the flow of commit 7af3a3d. It is release 1.2 (commit d70b65e), whose
+sign-off, run 65, is one `make signoff` from a clean clone
+(`runs/release_1_2.rst`). It gave **SIGNOFF OPEN**: 26 checks passed,
 setup is met by +0.228 ns and hold by +0.039 ns in every mode and corner,
 DRC and LVS are clean, and all 12 of the project's own checks pass.
-Release 1.0 (commit 6ef9311, run 50's layout) carries the RTL before the
-mends below.
+Release 1.1 (commit a24a278) has the same layout, signed off with the bench
+before the latency bound. Release 1.0 (commit 6ef9311, run 50's layout)
+carries the RTL before the mends below.
 
 Six defects of release 1.0's RTL were later shown at the pins, and are
 mended at their causes in commit e7c0acb:
@@ -55,9 +56,9 @@ and the project's checks, in the runs of the run table in `runs/runs.rst`.
 Run 20 is the first routed chip (`runs/layout_routed.rst`), and run 54 the
 latest, from synthesis of the mended RTL, whose sign-off (run 57, with the
 project's own checks beside it) is recorded in `runs/signoff.csv`
-(`runs/layout_run54.rst`). Run 59, the sign-off of release 1.1 on the same
-layout, gave the same figures in every row that names run 57
-(`runs/release_1_1.rst`). Figures in parentheses are run 50's, on the
+(`runs/layout_run54.rst`). Runs 59 and 65, the sign-offs of releases 1.1
+and 1.2 on the same layout, gave the same figures in every row that names
+run 57. Figures in parentheses are run 50's, on the
 RTL of release 1.0.
 
 | Target                                             | Limit          | Measured                       | Source                        |
@@ -89,8 +90,8 @@ RTL of release 1.0.
 | DRC, the kit's main deck with density rules        | no marker      | none (3 of 3 items)            | sign-off drc, run 57 |
 | Longest scan chain over shortest                   | within 2%      | 1,794 over 1,793 flops (0.06%), 14,351 flops in 8 chains, 10 lockup latches | `make check-final-chains`, run 57 |
 | Gate-level simulation of the synthesized and final netlists | pass | 24 of 24 runs pass | sign-off gatesim, run 57 |
-| RTL line and branch coverage                       | 90%            | 98.5% lines, 96.9% branches    | sign-off coverage, commit f85aeda |
-| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, commit f85aeda |
+| RTL line and branch coverage                       | 90%            | 98.5% lines, 96.9% branches    | sign-off coverage, commit f85aeda, the same in run 65 |
+| Mutants caught                                     | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (86.7%, 70%), at the bars | sign-off mutants, commit f85aeda, the same in run 65 |
 
 The first full synthesis holds 94,298 logic cells and 14,495 flops, against
 the plan's estimate of 32,000 cells. The specification's plan is corrected
@@ -155,17 +156,18 @@ RTL changes since the freeze:
 
 | Release | Commit  | Layout | Sign-off run | Verdict      | Record                  |
 |---------|---------|--------|--------------|--------------|-------------------------|
+| 1.2     | d70b65e | run 54, RTL of commit e7c0acb; latency bound in the bench | 65 | SIGNOFF OPEN | `runs/release_1_2.rst` |
 | 1.1     | a24a278 | run 54, RTL of commit e7c0acb | 59 | SIGNOFF OPEN | `runs/release_1_1.rst` |
 | 1.0     | 6ef9311 | run 50, RTL before the six mends | 52 | SIGNOFF OPEN | `runs/release_1_0.rst` |
 
 Each release's sign-off is one `make signoff` from a clean clone of its
 commit, with a build folder whose stages were all up to date, so the tool
 and the project's own checks judged the layout built from that commit's
-files. Release 1.1's views were built by `make handoff` from run 54's
-database; run 59 found them up to date.
+files. The views of releases 1.1 and 1.2 were built by `make handoff`
+from run 54's database; runs 59 and 65 found them up to date.
 
 - **Release bars.** `signoff/pending` is not empty, so no run uses the
-  release bars (`--release`). The rows that keep release 1.1 from them:
+  release bars (`--release`). The rows that keep release 1.2 from them:
   - routing, a `tool:` row: the bond-pad port shapes are counted as wires
     above Metal5;
   - the goal of at most 128 cycles for the longest single frame, missed
@@ -233,7 +235,10 @@ four-state reset simulation and the BSDL check of the synthesized netlist
 in Icarus Verilog. The flow starts first and the other steps run beside
 it. Run 60, a clean clone with an empty HOME at commit ba9134e, with
 nothing else running on the machine, passed its 12 steps in 559 s (9
-minutes, `.ci/run` as a whole); the flow step took 510 s of it.
+minutes, `.ci/run` as a whole); the flow step took 510 s of it. Run 64,
+at commit d70b65e with the latency segment check as a 13th step, passed
+in 1,074 s at the lowest priority beside the sign-off of run 65; its time
+alone was not measured.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
@@ -310,7 +315,7 @@ The main open items are these:
   equals run 39's, while a placement run beside run 42 and run 49's
   placement of run 48's commit differ (physical flow document, section 7).
   CI's placements of one RTL and flow read -0.284 ns in run 55 (beside
-  run 54) and -0.652 ns in run 60 (alone).
+  run 54), and -0.652 ns in run 60 (alone) and in run 64 (beside run 65).
 - Mutants: the tool's draw on commit f85aeda catches 26 of 30 over all
   modules and 14 of 20 in control logic, exactly at the bars. Its prover
   could not read its model of this RTL (a signal defined twice in the
