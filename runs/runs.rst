@@ -80,6 +80,7 @@ Run Change                           Stage     WNS (ns) TNS (ns) Hold   Overflow
 63  latency bound 229.04, c6a04e8    bench                                                          bench, coverage, mutants pass; longest idle frame 178.0 cycles
 64  CI, clean clone, commit d70b65e  ci-flow   -0.652   -24.295  -0.673                             13 steps passed in 1,074 s beside run 65
 65  release sign-off, commit d70b65e signoff   +0.228   0        +0.039                  2,256,200  Release 1.2: run 54's layout, latency bound; SIGNOFF OPEN
+66  CI, clean clone, commit 799d1dd  ci-flow   -0.652   -24.295  -0.673                             13 steps passed in 698 s, alone on the machine
 === ================================ ========= ======== ======== ====== ======== ======= ========== ============================================
 
 In run 4 the worst path is the ``clk`` pin sampled by the boundary-scan
@@ -693,3 +694,8 @@ the tool gave SIGNOFF OPEN with 26 checks passed, and all 12 own checks
 passed, in 4,773 s. Only the latency figures of ``runs/signoff.csv``
 changed (178 cycles, 62.7 over the mean frame cost). It is release 1.2
 (``runs/release_1_2.rst``).
+
+Run 66 is ``.ci/run`` from a clean clone with an empty HOME at commit
+799d1dd, with nothing else running: 13 steps in 698 s, the flow step 640 s
+of it and the latency segment check 20 s. Its placement again reads
+-0.652 ns in func.

@@ -233,12 +233,9 @@ on the placed database, the floorplan check, the chain trace and the
 port-register check and the pinout check on the placed database, and the
 four-state reset simulation and the BSDL check of the synthesized netlist
 in Icarus Verilog. The flow starts first and the other steps run beside
-it. Run 60, a clean clone with an empty HOME at commit ba9134e, with
-nothing else running on the machine, passed its 12 steps in 559 s (9
-minutes, `.ci/run` as a whole); the flow step took 510 s of it. Run 64,
-at commit d70b65e with the latency segment check as a 13th step, passed
-in 1,074 s at the lowest priority beside the sign-off of run 65; its time
-alone was not measured.
+it. Run 66, a clean clone with an empty HOME at commit 799d1dd, with
+nothing else running on the machine, passed its 13 steps in 698 s (12
+minutes, `.ci/run` as a whole); the flow step took 640 s of it.
 
 The layout continues past the test command with `make cts`, `make grt`,
 `make route`, `make eco`, `make fill` and `make gds`; each stage saves a
